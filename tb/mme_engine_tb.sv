@@ -591,7 +591,7 @@ module mme_engine_tb;
       return;
     end
     if (core_phase == CORE_OFF) return;
-    // Ready rises after the third edge that samples rst_n high; an edge in
+    // Ready rises after the third edge that samples rst_n high. An edge in
     // the same time step as the release may count either way.
     if (core_phase == CORE_RESET || core_phase == CORE_RELEASE) begin
       real edge_time;
@@ -915,8 +915,8 @@ module mme_engine_tb;
     return value;
   endfunction
 
-  // Compares a read value against what the bench knows; the caller makes sure
-  // no step is running for counters and STATUS.
+  // Compares a read value with what the bench knows. Counters and STATUS are
+  // read only with no step running.
   function automatic void check_read(logic [13:0] address, logic [31:0] value, int finding);
     int index;
     logic [31:0] expected;
@@ -1044,7 +1044,7 @@ module mme_engine_tb;
   endtask
 
   // The CONTROL write has reached the core when it completes, so the run
-  // state for acceptance changes there; STATUS then confirms running.
+  // state for acceptance changes there. STATUS then confirms running.
   task automatic do_set_run(logic value);
     logic [31:0] status;
     logic error;
@@ -1658,7 +1658,7 @@ module mme_engine_tb;
     ready_mode = READY_HIGH;
   endtask
 
-  // Case folders start from reset, so the core is reset between them; the
+  // Case folders start from reset, so the core is reset between them. The
   // table survives rst_n and is reloaded only when the folder's differs.
   task automatic core_reset();
     @(posedge clk);
@@ -1798,7 +1798,7 @@ module mme_engine_tb;
   // ---------------------------------------------------------------------------
   // resets
 
-  // Drives the chosen resets low at `start` for exactly the minimum length.
+  // Drives the chosen resets low for exactly the minimum length.
   task automatic pulse_reset(bit core, bit apb);
     if (core) begin
       rst_n = 1'b0;
@@ -1830,8 +1830,8 @@ module mme_engine_tb;
     angle_pending = 1'b0;
   endtask
 
-  // Read that either completes on the true value or ends in pslverr; retries
-  // while the core comes out of reset.
+  // A read that may end in pslverr while the core comes out of reset, so it is
+  // retried until served.
   task automatic settled_read(logic [13:0] address, output logic [31:0] value, input int finding);
     logic error;
     logic done;
