@@ -20,10 +20,13 @@ module mme_lane_array
   output logic signed [39:0] lane_sum [0:LANES-1]
 );
 
-  // The sequence below reads one word per cycle and so paces exactly eight lanes. Fewer lanes would
-  // need the coefficient stream split over more cycles, which is not built.
+  // The fetch sequence reads one word per cycle and so paces exactly eight lanes. Fewer lanes would need
+  // the coefficient stream split over more cycles, which is not built, so any other count must stop
+  // elaboration. Verilator reports an elaboration $fatal as a warning when warnings are not fatal, so the
+  // branch also names a module that does not exist.
   if (LANES != 8) begin : g_lanes_check
-    $error("mme_lane_array: LANES = %0d, but only eight lanes are paced by the fetch sequence", LANES);
+    $fatal(1, "mme_lane_array: LANES = %0d, but only eight lanes are paced by the fetch sequence", LANES);
+    lane_count_must_be_eight u_lane_count_must_be_eight ();
   end
 
   logic [3:0]         pair;
@@ -68,14 +71,24 @@ module mme_lane_array
 
   // lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int CORNER = lane / 2;
+    localparam int HALF = lane % 2;
+
+    logic [31:0]        word;
+    logic signed [39:0] sum;
+
+    assign word = coefficient[CORNER];
+
     mme_mac_lane u_lane (
       .clk         (clk),
       .accumulate  (active),
       .restart     (restart),
-      .coefficient (coefficient[lane / 2][16 * (lane % 2) +: 16]),
-      .term        ((lane % 2 == 1) ? lane_term_high : lane_term_low),
-      .sum         (lane_sum[lane])
+      .coefficient (word[16 * HALF +: 16]),
+      .term        (HALF == 1 ? lane_term_high : lane_term_low),
+      .sum         (sum)
     );
+
+    assign lane_sum[lane] = sum;
   end
 
 endmodule

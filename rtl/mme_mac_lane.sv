@@ -13,7 +13,7 @@ module mme_mac_lane (
   localparam int ROWS = 8;
   localparam int ROW_BITS = 17;
 
-  // Every row is stored with its sign bit inverted, which makes it non-negative. The constant takes
+  // Every row is formed with its sign bit inverted, which makes it non-negative. The constant takes
   // back the 2^16 that this adds at each row's weight.
   localparam logic [39:0] ROW_OFFSET = 40'(-(64'h1_0000 * 64'h5555));
 

@@ -72,7 +72,7 @@ module mme_newton
 
   typedef logic [2:0] digit_t;
 
-  // Booth rows are stored with the sign bit inverted so that every row is non-negative. Each row then
+  // Booth rows are formed with the sign bit inverted so that every row is non-negative. Each row then
   // carries an extra 2^(width-1) at its weight, which this constant takes back.
   function automatic logic [63:0] row_offset(input int row_bits, input int rows);
     logic [63:0] total;
@@ -84,34 +84,42 @@ module mme_newton
   endfunction
 
   function automatic logic signed [19:0] saturate20(input logic signed [25:0] value);
+    logic signed [19:0] result;
     if (value > 26'sd524287) begin
-      return 20'sd524287;
+      result = 20'sd524287;
+    end else if (value < -26'sd524288) begin
+      result = -20'sd524288;
+    end else begin
+      result = 20'(value);
     end
-    if (value < -26'sd524288) begin
-      return -20'sd524288;
-    end
-    return 20'(value);
+    return result;
   endfunction
 
   function automatic logic signed [23:0] saturate24(input logic signed [47:0] value);
+    logic signed [23:0] result;
     if (value > 48'sd8388607) begin
-      return 24'sd8388607;
+      result = 24'sd8388607;
+    end else if (value < -48'sd8388608) begin
+      result = -24'sd8388608;
+    end else begin
+      result = 24'(value);
     end
-    if (value < -48'sd8388608) begin
-      return -24'sd8388608;
-    end
-    return 24'(value);
+    return result;
   endfunction
 
-  // radix-4 digits {negative, two, one} of a 24-bit two's complement word
-  function automatic logic [11:0][2:0] booth_digits(input logic [23:0] value);
-    logic [2:0] bits;
+  // radix-4 digits of a 24-bit two's complement word, digit i in bits 3i + 2 .. 3i as {negative, two, one}
+  function automatic logic [35:0] booth_digits(input logic [23:0] value);
+    logic [24:0] extended;
+    logic [2:0]  bits;
+    logic [35:0] digits;
+    extended = {value, 1'b0};
     for (int i = 0; i < 12; i++) begin
-      bits = {value[2 * i + 1], value[2 * i], (i == 0) ? 1'b0 : value[2 * i - 1]};
-      booth_digits[i][2] = bits[2];
-      booth_digits[i][1] = bits == 3'b100 || bits == 3'b011;
-      booth_digits[i][0] = bits[1] ^ bits[0];
+      bits = extended[2 * i +: 3];
+      digits[3 * i + 2] = bits[2];
+      digits[3 * i + 1] = bits == 3'b100 || bits == 3'b011;
+      digits[3 * i] = bits[1] ^ bits[0];
     end
+    return digits;
   endfunction
 
   function automatic logic [20:0] booth_row20(input logic [19:0] x, input digit_t digit);
@@ -144,63 +152,72 @@ module mme_newton
     return {~magnitude[24], magnitude[23:0]};
   endfunction
 
-  // Product rows, summed modulo 2^width. The sign bits of the rows and the offset share one operand, which
-  // also has bit 1 free for a small constant (spare). Flipping the sign of every digit negates the
-  // product, which is how the subtracted products are formed.
-  function automatic logic [38:0] product_20x7(input logic [19:0] x, input logic [6:0][2:0] digits,
-                                               input logic flip, input logic [1:0] spare);
+  // Booth products, summed modulo 2^width. The sign bits of the rows share one operand with the row
+  // offset. For the interpolation products that operand is kept apart (offset_7) so that it can be
+  // merged with other operands that come straight from flops, and bit 1 of it is free for a small
+  // constant. Flipping the sign of every digit negates a product, which is how subtracted products are
+  // formed.
+  function automatic logic [38:0] rows_20x7(input logic [19:0] x, input logic [20:0] digits);
     logic [38:0] total;
-    logic [38:0] negatives;
-    digit_t      digit;
     total = '0;
-    negatives = 39'(row_offset(21, 7)) | 39'(spare);
     for (int i = 0; i < 7; i++) begin
-      digit = {digits[i][2] ^ flip, digits[i][1:0]};
-      total = total + (39'(booth_row20(x, digit)) << (2 * i));
-      negatives[2 * i] = digit[2];
+      total = total + (39'(booth_row20(x, digits[3 * i +: 3])) << (2 * i));
     end
-    return total + negatives;
+    return total;
   endfunction
 
-  function automatic logic [30:0] product_20x5(input logic [19:0] x, input logic [4:0][2:0] digits,
-                                               input logic flip, input logic [1:0] spare);
+  function automatic logic [38:0] offset_7(input logic [20:0] digits, input logic [1:0] spare);
+    logic [38:0] offset;
+    offset = 39'(row_offset(21, 7)) | 39'(spare);
+    for (int i = 0; i < 7; i++) begin
+      offset[2 * i] = digits[3 * i + 2];
+    end
+    return offset;
+  endfunction
+
+  function automatic logic [38:0] product_20x7(input logic [19:0] x, input logic [20:0] digits);
+    return rows_20x7(x, digits) + offset_7(digits, 2'd0);
+  endfunction
+
+  function automatic logic [30:0] product_20x5(input logic [19:0] x, input logic [14:0] digits,
+                                               input logic flip);
     logic [30:0] total;
     logic [30:0] negatives;
     digit_t      digit;
     total = '0;
-    negatives = 31'(row_offset(21, 5)) | 31'(spare);
+    negatives = 31'(row_offset(21, 5));
     for (int i = 0; i < 5; i++) begin
-      digit = {digits[i][2] ^ flip, digits[i][1:0]};
+      digit = {digits[3 * i + 2] ^ flip, digits[3 * i +: 2]};
       total = total + (31'(booth_row20(x, digit)) << (2 * i));
       negatives[2 * i] = digit[2];
     end
     return total + negatives;
   endfunction
 
-  function automatic logic [34:0] product_24x5(input logic [23:0] x, input logic [4:0][2:0] digits,
-                                               input logic flip, input logic [1:0] spare);
+  function automatic logic [34:0] product_24x5(input logic [23:0] x, input logic [14:0] digits,
+                                               input logic flip);
     logic [34:0] total;
     logic [34:0] negatives;
     digit_t      digit;
     total = '0;
-    negatives = 35'(row_offset(25, 5)) | 35'(spare);
+    negatives = 35'(row_offset(25, 5));
     for (int i = 0; i < 5; i++) begin
-      digit = {digits[i][2] ^ flip, digits[i][1:0]};
+      digit = {digits[3 * i + 2] ^ flip, digits[3 * i +: 2]};
       total = total + (35'(booth_row24(x, digit)) << (2 * i));
       negatives[2 * i] = digit[2];
     end
     return total + negatives;
   endfunction
 
-  function automatic logic [40:0] product_24x9(input logic [23:0] x, input logic [8:0][2:0] digits,
-                                               input logic flip, input logic [1:0] spare);
+  function automatic logic [40:0] product_24x9(input logic [23:0] x, input logic [26:0] digits,
+                                               input logic flip);
     logic [40:0] total;
     logic [40:0] negatives;
     digit_t      digit;
     total = '0;
-    negatives = 41'(row_offset(25, 9)) | 41'(spare);
+    negatives = 41'(row_offset(25, 9));
     for (int i = 0; i < 9; i++) begin
-      digit = {digits[i][2] ^ flip, digits[i][1:0]};
+      digit = {digits[3 * i + 2] ^ flip, digits[3 * i +: 2]};
       total = total + (41'(booth_row24(x, digit)) << (2 * i));
       negatives[2 * i] = digit[2];
     end
@@ -239,12 +256,12 @@ module mme_newton
   logic [18:0]        next_d;
   logic [19:0]        next_q;
   logic               clamped;
-  logic [6:0][2:0]    weight_d_digits;
-  logic [6:0][2:0]    weight_q_digits;
-  logic [6:0][2:0]    partial_digits;
-  logic [6:0][2:0]    value_digits;
-  logic [11:0][2:0]   weight_d_next;
-  logic [11:0][2:0]   weight_q_next;
+  logic [20:0]        weight_d_digits;
+  logic [20:0]        weight_q_digits;
+  logic [20:0]        partial_digits;
+  logic [20:0]        value_digits;
+  logic [35:0]        weight_d_next;
+  logic [35:0]        weight_q_next;
 
   // back end, index 0 = d axis, 1 = q axis
   logic signed [40:0] corner_sum [4];
@@ -259,22 +276,27 @@ module mme_newton
   logic [32:0]        slope_d_tree [2];
   logic [32:0]        slope_q_tree [2];
   logic [37:0]        partial_tree [2];
+  logic [37:0]        early_first [2];
+  logic [37:0]        early_second [2];
+  logic [37:0]        early_third [2];
+  logic [37:0]        early_sum [2];
+  logic [37:0]        early_carry [2];
   logic signed [20:0] slope_d [2];
   logic signed [19:0] jacobian_a;
   logic signed [19:0] slope_q [2];
   logic signed [25:0] partial [2];
   logic [38:0]        value_tree [2];
   logic signed [23:0] residual [2];
-  logic [9:0][2:0]    a_digits;
-  logic [9:0][2:0]    b_digits;
-  logic [9:0][2:0]    c_digits;
-  logic [9:0][2:0]    d_digits;
+  logic [29:0]        a_digits;
+  logic [29:0]        b_digits;
+  logic [29:0]        c_digits;
+  logic [29:0]        d_digits;
   logic [30:0]        det_low;
   logic [30:0]        det_high;
-  logic [4:0][2:0]    a_part;
-  logic [4:0][2:0]    b_part;
-  logic [4:0][2:0]    c_part;
-  logic [4:0][2:0]    d_part;
+  logic [14:0]        a_part;
+  logic [14:0]        b_part;
+  logic [14:0]        c_part;
+  logic [14:0]        d_part;
   logic [34:0]        numerator_part [2];
   logic [34:0]        numerator_low [2];
   logic [34:0]        numerator_high [2];
@@ -283,7 +305,7 @@ module mme_newton
   logic signed [23:0] scaled_next [2];
   logic signed [23:0] scaled [2];
   logic [40:0]        correction_tree [2];
-  logic [8:0][2:0]    reciprocal_digits;
+  logic [26:0]        reciprocal_digits;
   logic               det_negative;
   logic               singular;
   logic [4:0]         shift;
@@ -436,11 +458,11 @@ module mme_newton
 
   always_ff @(posedge clk) begin
     if (weight_load) begin
+      weight_d_digits <= weight_d_next[20:0];
+      weight_q_digits <= weight_q_next[20:0];
       for (int i = 0; i < 7; i++) begin
-        weight_d_digits[i] <= weight_d_next[i];
-        weight_q_digits[i] <= weight_q_next[i];
-        partial_digits[i] <= {weight_d_next[i][2] ^ solving, weight_d_next[i][1:0]};
-        value_digits[i] <= {weight_q_next[i][2] ^ solving, weight_q_next[i][1:0]};
+        partial_digits[3 * i +: 3] <= {weight_d_next[3 * i + 2] ^ solving, weight_d_next[3 * i +: 2]};
+        value_digits[3 * i +: 3] <= {weight_q_next[3 * i + 2] ^ solving, weight_q_next[3 * i +: 2]};
       end
     end
   end
@@ -472,21 +494,28 @@ module mme_newton
   // is exact. In the solve the partial value becomes flux target minus partial value, using
   // -floor(y / 4096) = floor((4095 - y) / 4096), so the residual needs no later subtraction. Its
   // constant, 4096 for the negated base plus 4095, is spread over free low bits (4095 + 4094 + 2) so
-  // that it adds no row to the tree.
+  // that it adds no row to the tree. The three operands that come straight from flops are reduced to two
+  // while the rows are still being formed.
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
       e1[axis] = saturate20(26'(diff_d[axis]));
       e2[axis] = saturate20(26'(diff_q[axis]));
       e3[axis] = saturate20(diff_dq[axis]);
-      slope_d_tree[axis] = (33'(e1[axis]) <<< 12) + 33'(product_20x7(e3[axis], weight_q_digits, 1'b0, 2'd0));
-      slope_q_tree[axis] = (33'(e2[axis]) <<< 12) + 33'(product_20x7(e3[axis], weight_d_digits, 1'b0, 2'd0));
+      slope_d_tree[axis] = (33'(e1[axis]) <<< 12) + 33'(product_20x7(e3[axis], weight_q_digits));
+      slope_q_tree[axis] = (33'(e2[axis]) <<< 12) + 33'(product_20x7(e3[axis], weight_d_digits));
       if (solving) begin
-        partial_tree[axis] = ((38'(axis == 0 ? flux_target_d : flux_target_q) <<< 12) | 38'd4095)
-                           + ((38'(~base[axis]) <<< 12) | 38'd4094)
-                           + 38'(product_20x7(e1[axis], partial_digits, 1'b0, 2'd2));
+        early_first[axis] = (38'(axis == 0 ? flux_target_d : flux_target_q) <<< 12) | 38'd4095;
+        early_second[axis] = (38'(~base[axis]) <<< 12) | 38'd4094;
+        early_third[axis] = 38'(offset_7(partial_digits, 2'd2));
       end else begin
-        partial_tree[axis] = (38'(base[axis]) <<< 12) + 38'(product_20x7(e1[axis], partial_digits, 1'b0, 2'd0));
+        early_first[axis] = '0;
+        early_second[axis] = 38'(base[axis]) <<< 12;
+        early_third[axis] = 38'(offset_7(partial_digits, 2'd0));
       end
+      early_sum[axis] = early_first[axis] ^ early_second[axis] ^ early_third[axis];
+      early_carry[axis] = ((early_first[axis] & early_second[axis]) | (early_first[axis] & early_third[axis])
+                        | (early_second[axis] & early_third[axis])) << 1;
+      partial_tree[axis] = early_sum[axis] + early_carry[axis] + 38'(rows_20x7(e1[axis], partial_digits));
     end
   end
 
@@ -505,9 +534,9 @@ module mme_newton
     for (int axis = 0; axis < 2; axis++) begin
       if (solving) begin
         value_tree[axis] = ((39'(partial[axis]) <<< 12) | 39'd4095)
-                         + 39'(product_20x7(slope_q[axis], value_digits, 1'b0, 2'd0));
+                         + 39'(product_20x7(slope_q[axis], value_digits));
       end else begin
-        value_tree[axis] = (39'(partial[axis]) <<< 12) + 39'(product_20x7(slope_q[axis], value_digits, 1'b0, 2'd0));
+        value_tree[axis] = (39'(partial[axis]) <<< 12) + 39'(product_20x7(slope_q[axis], value_digits));
       end
     end
   end
@@ -539,27 +568,29 @@ module mme_newton
   // det = a d - b c
   always_ff @(posedge clk) begin
     if (product_load) begin
-      det_low <= product_20x5(jacobian_a, d_digits[4:0], 1'b0, 2'd0) + product_20x5(slope_q[0], c_digits[4:0], 1'b1, 2'd0);
-      det_high <= product_20x5(jacobian_a, d_digits[9:5], 1'b0, 2'd0) + product_20x5(slope_q[0], c_digits[9:5], 1'b1, 2'd0);
+      det_low <= product_20x5(jacobian_a, d_digits[14:0], 1'b0) + product_20x5(slope_q[0], c_digits[14:0], 1'b1);
+      det_high <= product_20x5(jacobian_a, d_digits[29:15], 1'b0) + product_20x5(slope_q[0], c_digits[29:15], 1'b1);
     end
   end
 
   // numerators nd = d rd - b rq and nq = a rq - c rd
   // One tree per axis takes the low digits in the first cycle and the high digits in the second. The two
   // parts are added in the scaling cycle.
-  assign a_part = combine_load ? a_digits[9:5] : a_digits[4:0];
-  assign b_part = combine_load ? b_digits[9:5] : b_digits[4:0];
-  assign c_part = combine_load ? c_digits[9:5] : c_digits[4:0];
-  assign d_part = combine_load ? d_digits[9:5] : d_digits[4:0];
-  assign numerator_part[0] = product_24x5(residual[0], d_part, 1'b0, 2'd0) + product_24x5(residual[1], b_part, 1'b1, 2'd0);
-  assign numerator_part[1] = product_24x5(residual[1], a_part, 1'b0, 2'd0) + product_24x5(residual[0], c_part, 1'b1, 2'd0);
+  assign a_part = combine_load ? a_digits[29:15] : a_digits[14:0];
+  assign b_part = combine_load ? b_digits[29:15] : b_digits[14:0];
+  assign c_part = combine_load ? c_digits[29:15] : c_digits[14:0];
+  assign d_part = combine_load ? d_digits[29:15] : d_digits[14:0];
+  assign numerator_part[0] = product_24x5(residual[0], d_part, 1'b0) + product_24x5(residual[1], b_part, 1'b1);
+  assign numerator_part[1] = product_24x5(residual[1], a_part, 1'b0) + product_24x5(residual[0], c_part, 1'b1);
 
   always_ff @(posedge clk) begin
-    if (product_load) begin
-      numerator_low <= numerator_part;
-    end
-    if (combine_load) begin
-      numerator_high <= numerator_part;
+    for (int axis = 0; axis < 2; axis++) begin
+      if (product_load) begin
+        numerator_low[axis] <= numerator_part[axis];
+      end
+      if (combine_load) begin
+        numerator_high[axis] <= numerator_part[axis];
+      end
     end
   end
 
@@ -592,8 +623,10 @@ module mme_newton
   end
 
   always_ff @(posedge clk) begin
-    if (scale_load) begin
-      scaled <= scaled_next;
+    for (int axis = 0; axis < 2; axis++) begin
+      if (scale_load) begin
+        scaled[axis] <= scaled_next[axis];
+      end
     end
   end
 
@@ -602,7 +635,7 @@ module mme_newton
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
-      correction_tree[axis] = product_24x9(scaled[axis], reciprocal_digits, det_negative, 2'd0);
+      correction_tree[axis] = product_24x9(scaled[axis], reciprocal_digits, det_negative);
     end
   end
 
