@@ -37,7 +37,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=halted", "+test=table", "+test=apb_errors", "+test=streams", "+test=newton", "+test=resets", "+test=initial_state"]
+    "plusargs": ["+test=workload", "+test=halted", "+test=table", "+test=apb_errors", "+test=streams", "+test=newton", "+test=resets", "+test=initial_state", "+test=registers"]
   },
   "spec": "doc/specification.rst",
   "model": "model/mme_model.py",

@@ -3,6 +3,7 @@
 
 import math
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -539,6 +540,138 @@ def newton_nonconverged(table):
     return case
 
 
+# register sweep
+
+SWEEP_STEPS = 40
+SWEEP_SEED = 0x5EED
+SWEEP_BOX_D = (machine.flux_code(0.02), machine.flux_code(0.10))
+SWEEP_BOX_Q = (machine.flux_code(-0.10), machine.flux_code(0.10))
+
+
+def sweep_settings(rng):
+    """Register settings of the sweep folders: all ones, both alternating patterns, odd and random values."""
+    settings = [
+        dict(VOLT_GAIN=0xFFFF, RES_GAIN=0xFFFF, ID_MIN=-32768, ID_STEP=0xFFFF, IQ_MIN=32767, IQ_STEP=0xFFFF,
+             TOLERANCE=0xFFFF, DET_FLOOR=0, INIT_EST_D=0x7FFFF, INIT_EST_Q=0xFFFFF),
+        dict(VOLT_GAIN=0xAAAA, RES_GAIN=0x5555, ID_MIN=-21846, ID_STEP=0x5555, IQ_MIN=21845, IQ_STEP=0xAAAA,
+             TOLERANCE=0x0001, DET_FLOOR=0x0001, INIT_FLUX_D=-0x555556, INIT_FLUX_Q=0x555555,
+             INIT_EST_D=0x2AAAA, INIT_EST_Q=0x55555),
+        dict(VOLT_GAIN=0x5555, RES_GAIN=0xAAAA, ID_MIN=21845, ID_STEP=0xAAAA, IQ_MIN=-21846, IQ_STEP=0x5555,
+             TOLERANCE=0x00AA, DET_FLOOR=0x0000, INIT_FLUX_D=0x2AAAAA, INIT_FLUX_Q=-0x2AAAAB,
+             INIT_EST_D=0x55555, INIT_EST_Q=0xAAAAA),
+        dict(VOLT_GAIN=0x0001, RES_GAIN=0x8001, ID_MIN=-1, ID_STEP=0x8001, IQ_MIN=1, IQ_STEP=0x0003,
+             TOLERANCE=0x0010, DET_FLOOR=0x0000, INIT_EST_D=0x00001, INIT_EST_Q=0x00001),
+    ]
+
+    # odd values across the full range, then two with any value
+    for odd in (True, True, False, False):
+        values = {name: rng.getrandbits(16) | int(odd)
+                  for name in ("VOLT_GAIN", "RES_GAIN", "ID_STEP", "IQ_STEP")}
+        values.update(ID_MIN=rng.randrange(-32768, 32768), IQ_MIN=rng.randrange(-32768, 32768),
+                      TOLERANCE=rng.choice((0, 3, 40, 700)), DET_FLOOR=rng.choice((0, 1, 9)),
+                      INIT_FLUX_D=rng.randrange(*SWEEP_BOX_D), INIT_FLUX_Q=rng.randrange(*SWEEP_BOX_Q),
+                      INIT_EST_D=rng.getrandbits(19), INIT_EST_Q=rng.getrandbits(20))
+        settings.append(values)
+    settings.append(resistive_edge_setting())
+    return settings
+
+
+def resistive_edge_setting():
+    """Constant currents whose resistive products sit just under a rounding step of rnd(i * RES_GAIN, 20).
+
+    The wide multiplier's first Booth digit is -2 when RES_GAIN ends in binary 10, and an error of 2^12
+    in that partial product then moves the rounded term by one LSB on every step.
+    """
+    res_gain = 0xB6F2
+    currents = []
+    for start in (-0x1A5B, 0x0C3D):
+        current = start
+        while not (current >> 11 & 1 and (current * res_gain + (1 << 19)) % (1 << 20) >= (1 << 20) - (1 << 11)):
+            current += 1
+        currents.append(current)
+    return dict(VOLT_GAIN=0x3C4B, RES_GAIN=res_gain, ID_MIN=currents[0], ID_STEP=0, IQ_MIN=currents[1], IQ_STEP=0,
+                TOLERANCE=0, DET_FLOOR=0, INIT_EST_D=0x35A5B, INIT_EST_Q=0x6C3D2)
+
+
+def sweep_phase(rng):
+    """One phase voltage code, at or near full scale most of the time."""
+    kind = rng.randrange(6)
+    if kind == 0:
+        return 32767
+    if kind == 1:
+        return -32768
+    if kind == 2:
+        return rng.choice((1, -1)) * rng.randrange(28000, 32768)
+    return rng.randrange(-32768, 32768)
+
+
+def sweep_speed(rng):
+    kind = rng.randrange(6)
+    if kind == 0:
+        return 32767
+    if kind == 1:
+        return -32768
+    if kind == 2:
+        return -32767
+    return rng.randrange(-32768, 32768)
+
+
+def sweep_steer(engine, target, theta, rng):
+    """Phase codes that move the flux toward a target, as far as one full-scale step allows."""
+    gain = max(engine.regs["VOLT_GAIN"], 1)
+    vd = (target[0] - engine.psi_d) * 65536 / gain
+    vq = (target[1] - engine.psi_q) * 65536 / gain
+    magnitude = math.hypot(vd, vq)
+    if magnitude > 32000:
+        vd *= 32000 / magnitude
+        vq *= 32000 / magnitude
+    angle = 2 * math.pi * theta / 65536
+    valpha = vd * math.cos(angle) - vq * math.sin(angle)
+    vbeta = vd * math.sin(angle) + vq * math.cos(angle)
+    phases = [valpha, -0.5 * valpha + math.sqrt(3) / 2 * vbeta, -0.5 * valpha - math.sqrt(3) / 2 * vbeta]
+
+    # A common-mode offset moves the largest phase to full scale and leaves the flux as it is.
+    room = 32767 - max(phases) if rng.randrange(2) else -32768 - min(phases)
+    common = room if rng.randrange(2) else 0
+    return model.pack_voltage(*(int(math.floor(v + common + 0.5)) for v in phases))
+
+
+def register_sweep(table):
+    rng = random.Random(SWEEP_SEED)
+    cases = []
+    for number, values in enumerate(sweep_settings(rng), start=1):
+        names = ("VOLT_GAIN", "RES_GAIN", "ID_MIN", "ID_STEP", "IQ_MIN", "IQ_STEP", "TOLERANCE",
+                 "DET_FLOOR", "INIT_FLUX_D", "INIT_FLUX_Q", "INIT_EST_D", "INIT_EST_Q")
+        # Folders 2 and 3 keep their flux far outside the table. The others start on the table's own
+        # flux at the initial estimate, so the iterations stay inside the grid. The random draw of
+        # their INIT_FLUX values is kept so that the sequence of later draws does not move.
+        if number not in (2, 3):
+            estimate = (min(values["INIT_EST_D"], model.EST_D_MAX), min(values["INIT_EST_Q"], model.EST_Q_MAX))
+            values["INIT_FLUX_D"], values["INIT_FLUX_Q"] = model_flux(table, *estimate, 0)
+        registers = [(name, values[name]) for name in names]
+        case = Case(f"register_sweep_{number}", "register setting {} of the sweep, full-scale voltage "
+                    "and speed words of both signs".format(number), table, registers)
+        target = (0, 0)
+        for step in range(SWEEP_STEPS):
+            theta = rng.getrandbits(16)
+            engine = case.engine
+            inside = (SWEEP_BOX_D[0] <= engine.psi_d <= SWEEP_BOX_D[1]
+                      and SWEEP_BOX_Q[0] <= engine.psi_q <= SWEEP_BOX_Q[1])
+            if step % 5 == 0:
+                target = model_flux(table, rng.randrange(32768, 6 * 65536 + 32768),
+                                    rng.randrange(32768, 14 * 65536 + 32768), 0)
+            if step < 4 or (inside and rng.randrange(2)):
+                voltage_word = model.pack_voltage(sweep_phase(rng), sweep_phase(rng), sweep_phase(rng))
+            else:
+                voltage_word = sweep_steer(engine, target, theta, rng)
+            case.step(voltage_word, model.pack_angle(theta, sweep_speed(rng)))
+        case.notes += [
+            "Registers: " + ", ".join(f"{name} 0x{values[name] & 0xFFFFFF:x}" for name in names) + ".",
+        ]
+        cases.append(case)
+    return cases
+
+
 def build_cases():
     table, saturated = machine.build_table()
     cases = [
@@ -548,6 +681,7 @@ def build_cases():
         newton_corrections(table, "newton_corrections_negative", -1),
         newton_det_floor(table), newton_det_zero(), newton_nonconverged(table),
     ]
+    cases += register_sweep(table)
     return cases, saturated
 
 

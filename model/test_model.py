@@ -161,3 +161,62 @@ def test_workload_converges():
         summary = handle.read()
     error = float(re.search(r"max phase current error\s+([-0-9.naif]+) A", summary).group(1))
     assert math.isfinite(error) and error < 5.0
+
+
+# register sweep
+
+SWEEP_NAMES = [name for name in CASE_NAMES if name.startswith("register_sweep_")]
+
+
+def bits_missing(values, width):
+    ones = 0
+    zeros = 0
+    for value in values:
+        ones |= value & ((1 << width) - 1)
+        zeros |= ~value & ((1 << width) - 1)
+    return [bit for bit in range(width) if not (ones >> bit & 1 and zeros >> bit & 1)]
+
+
+def test_register_sweep_toggles_every_operand_bit():
+    assert len(SWEEP_NAMES) >= 4
+    operands = {}
+    registers = {}
+    for case in SWEEP_NAMES:
+        _, regs, _ = model.load_case(os.path.join(CASES, case))
+        for address, data in regs:
+            registers.setdefault(model.ADDRESS_NAMES[address], []).append(data)
+        for _, _, details in model.run_case(os.path.join(CASES, case)):
+            front = details["front"]
+            out = details["output"]
+            first = details["newton"][0]
+            values = {
+                "2va-vb-vc": 2 * front["va"] - front["vb"] - front["vc"], "vb-vc": front["vb"] - front["vc"],
+                "valpha": front["valpha"], "vbeta": front["vbeta"], "vd": front["vd"], "vq": front["vq"],
+                "speed": front["speed"], "w": front["w"], "psi_d": front["psi_d"], "psi_q": front["psi_q"],
+                "xd_start": first["xd"], "xq_start": first["xq"],
+                "id_prev": front["id_prev"], "iq_prev": front["iq_prev"],
+                "xd_final": details["estimate"][0], "xq_final": details["estimate"][1],
+                "id": out["id"], "iq": out["iq"], "ialpha": out["ialpha"], "ibeta": out["ibeta"],
+            }
+            for name, value in values.items():
+                operands.setdefault(name, []).append(value)
+    widths = {"2va-vb-vc": 18, "vb-vc": 18, "valpha": 18, "vbeta": 18, "vd": 18, "vq": 18, "speed": 16,
+              "w": 19, "psi_d": 24, "psi_q": 24, "xd_start": 19, "xq_start": 20, "id_prev": 16, "iq_prev": 16,
+              "xd_final": 19, "xq_final": 20, "id": 16, "iq": 16, "ialpha": 18, "ibeta": 18}
+    for name, width in widths.items():
+        assert bits_missing(operands[name], width) == [], name
+    for name in ("VOLT_GAIN", "RES_GAIN", "ID_MIN", "ID_STEP", "IQ_MIN", "IQ_STEP"):
+        assert bits_missing(registers[name], 16) == [], name
+        assert any(value & 0xFFFF == 0xFFFF for value in registers[name]) or name.endswith("_MIN"), name
+        assert sum(value & 1 for value in registers[name]) >= 4, name
+    assert {32767, -32768} <= set(operands["speed"])
+    assert max(operands["2va-vb-vc"]) > 124000 and min(operands["2va-vb-vc"]) < -124000
+
+
+def test_register_sweep_iterations_vary():
+    counts = [0, 0, 0]
+    for case in SWEEP_NAMES:
+        for _, fields, _ in model.run_case(os.path.join(CASES, case)):
+            counts[fields["iterations"] - 1] += 1
+            assert fields["voltage_supplied"] and fields["angle_supplied"]
+    assert min(counts) > 0

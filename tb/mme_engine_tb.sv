@@ -19,6 +19,7 @@ module mme_engine_tb;
   localparam int READY_HIGH = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_PULSE = 3;
+  localparam int READY_SCHEDULE = 4;
 
   localparam logic [13:0] CONTROL = 14'h000;
   localparam logic [13:0] STATUS = 14'h004;
@@ -119,6 +120,7 @@ module mme_engine_tb;
       "newton": begin pclk_offset = 1.9; watchdog_ns = 4.0e6; end
       "resets": begin pclk_offset = 5.4; watchdog_ns = 6.0e6; end
       "initial_state": begin pclk_offset = 6.2; watchdog_ns = 2.0e6; end
+      "registers": begin pclk_offset = 8.3; watchdog_ns = 3.0e6; end
       default: begin pclk_offset = 3.3; watchdog_ns = 1.0e5; end
     endcase
     forever #(clk_period / 2.0) clk = ~clk;
@@ -325,6 +327,8 @@ module mme_engine_tb;
   logic [31:0] angle_next = '0;
   int ready_mode = READY_HIGH;
   int ready_pulses = 0;
+  int ready_edge = 0;
+  logic trigger_hold = 1'b0;
 
   // Stream data is randomised whenever valid is low so that a capture without
   // valid shows up as a wrong result.
@@ -334,12 +338,14 @@ module mme_engine_tb;
     voltage_data = voltage_pending ? voltage_next : {$urandom(), $urandom()};
     angle_valid = angle_pending;
     angle_data = angle_pending ? angle_next : $urandom();
-    step_trigger = trigger_pending;
+    step_trigger = trigger_pending || trigger_hold;
     trigger_pending = 1'b0;
     case (ready_mode)
       READY_LOW: result_ready = 1'b0;
       READY_HIGH: result_ready = 1'b1;
       READY_RANDOM: result_ready = 1'($urandom_range(0, 1));
+      // edge_index still names the edge before this one
+      READY_SCHEDULE: result_ready = edge_index + 2 == ready_edge;
       default: begin
         result_ready = ready_pulses > 0;
         if (ready_pulses > 0) ready_pulses--;
@@ -418,6 +424,8 @@ module mme_engine_tb;
   int load_count = 0;
   int transfer_count = 0;
   int halted_transfers = 0;
+  int handover_count = 0;
+  int port_rises = 0;
 
   int count_steps = 0;
   int count_voltage_underruns = 0;
@@ -562,6 +570,7 @@ module mme_engine_tb;
       last_converged = !vector[154] && !vector[156];
     end
     load = !model_result_valid || in_result_ready;
+    if (model_result_valid && in_result_ready) handover_count++;
     if (load) begin
       model_result_valid = 1'b1;
       model_result = model_loose ? loose_word : vector[151:80];
@@ -626,7 +635,7 @@ module mme_engine_tb;
     end
 
     // step acceptance and overruns
-    if (in_trigger && run_state == RUN_CHANGING) fail(0, "bench fault: trigger while the run state is changing");
+    if (in_trigger && run_state == RUN_CHANGING && !model_busy) fail(0, "bench fault: trigger at an idle edge while the run state is changing");
     accept = in_trigger && run_state == RUN_ACTIVE && !model_busy;
     if (in_trigger && model_busy) count_overruns++;
     voltage_handshake = in_voltage_valid && !model_voltage_full;
@@ -714,6 +723,7 @@ module mme_engine_tb;
         end
       end
     end
+    if (result_valid === 1'b1 && !dut_result_valid_before) port_rises++;
     dut_result_valid_before = result_valid;
   endfunction
 
@@ -1099,6 +1109,89 @@ module mme_engine_tb;
     do_wait_idle();
   endtask
 
+  // Steps back to back with step_trigger held high, and CONTROL.run cleared
+  // during the last step while the trigger stays high. result_ready is raised
+  // for exactly the completing edge, so the held word is taken in the edge that
+  // loads the next one. Every fifth step gets ready one edge late and drops.
+  task automatic do_play_held(int first, int count);
+    logic [159:0] vector;
+    logic [31:0] value;
+    logic error;
+    logic done;
+    int last;
+    int handovers_before;
+    int drops_before;
+    int late_steps;
+    int rises_before;
+    bit busy_at_halt;
+    bit latency_before;
+    last = first + count - 1 < step_total ? first + count - 1 : step_total - 1;
+    vector_next = first;
+    latency_before = measure_latency;
+    measure_latency = 1'b0;
+    handovers_before = handover_count;
+    drops_before = count_drops;
+    late_steps = 0;
+    ready_edge = 0;
+    ready_mode = READY_SCHEDULE;
+
+    // first words, then the trigger goes high for good
+    vector = step_vectors[first];
+    if (vector[157]) push_voltage(vector[47:0]);
+    if (vector[158]) push_angle(vector[79:48]);
+    clocks(4);
+    trigger_hold = 1'b1;
+
+    for (int n = first; n <= last && !steps_abort; n++) begin
+      while (!(model_busy && model_vector == n) && !steps_abort) @(posedge clk);
+      if ((n - first) % 5 == 4) begin
+        ready_edge = last_start_edge + model_target + 1;
+        late_steps++;
+      end else begin
+        ready_edge = last_start_edge + model_target;
+      end
+
+      // next words go in right after E0
+      if (n < last) begin
+        vector = step_vectors[n + 1];
+        if (vector[157]) push_voltage(vector[47:0]);
+        if (vector[158]) push_angle(vector[79:48]);
+        continue;
+      end
+
+      // halt during the last step
+      clocks(2);
+      run_state = RUN_CHANGING;
+      reg_shadow[0] = 32'h0;
+      apb_access(1'b1, CONTROL, 32'h0, value, error, done);
+      run_state = RUN_HALTED;
+      busy_at_halt = model_busy;
+      if (!done || error) fail(0, "CONTROL write of 0 refused");
+      if (!busy_at_halt) fail(0, $sformatf("halt write ended after step %0d had completed", n));
+    end
+
+    // The step in progress completes. Then no step may start, although the trigger is still high.
+    while (model_busy) @(posedge clk);
+    clocks(4);
+    ready_mode = READY_HIGH;
+    clocks(4);
+    rises_before = port_rises;
+    clocks(200);
+    if (port_rises != rises_before) fail(0, $sformatf("%0d results after a completed halt write with the trigger held high", port_rises - rises_before));
+    trigger_hold = 1'b0;
+    clocks(2);
+
+    if (handover_count - handovers_before < 3)
+      fail(1, $sformatf("only %0d results loaded in the edge that took the held word", handover_count - handovers_before));
+    if (count_drops - drops_before != late_steps)
+      fail(1, $sformatf("%0d results dropped with ready one edge late, expected %0d", count_drops - drops_before, late_steps));
+    $display("held trigger: steps %0d to %0d, %0d loads in the handover edge, %0d drops, halt write ended inside the last step",
+             first, last, handover_count - handovers_before, count_drops - drops_before);
+    start_edges.delete();
+    start_vectors.delete();
+    measure_latency = latency_before;
+  endtask
+
   // After this returns, a request is sampled at edge `target`.
   task automatic request_at(int target);
     do @(posedge clk); while (edge_index < target - 2);
@@ -1134,6 +1227,7 @@ module mme_engine_tb;
   localparam int DO_CHECK_ALL_REGISTERS = 6;
   localparam int DO_CHECK_STATE_CLEARED = 7;
   localparam int DO_WAIT_IDLE = 8;
+  localparam int DO_PLAY_HELD = 9;
 
   logic command_request = 1'b0;
   logic command_reply = 1'b0;
@@ -1153,6 +1247,7 @@ module mme_engine_tb;
         DO_CHECK_ALL_REGISTERS: do_check_all_registers(command_argument[0]);
         DO_CHECK_STATE_CLEARED: do_check_state_cleared(command_argument[0]);
         DO_WAIT_IDLE: do_wait_idle();
+        DO_PLAY_HELD: do_play_held(command_argument[0], command_argument[1]);
         default: ;
       endcase
       command_reply = command_request;
@@ -1178,6 +1273,10 @@ module mme_engine_tb;
 
   task automatic play_steps(int first, int count, int spacing, int lead);
     command(DO_PLAY_STEPS, first, count, spacing, lead);
+  endtask
+
+  task automatic play_held(int first, int count);
+    command(DO_PLAY_HELD, first, count);
   endtask
 
   task automatic load_table(int finding = 0);
@@ -1792,7 +1891,38 @@ module mme_engine_tb;
     set_run(1'b0);
     check_counters();
     bus_check(STATUS);
+
+    // replay with the trigger held high; the run start reloads the initial state
+    finding_covered[1] = 1'b1;
+    set_run(1'b1);
+    play_held(0, step_total);
+    check_counters();
+    bus_check(STATUS);
     print_figures();
+  endtask
+
+  // The sweep folders share a table, so they follow each other with a halt and
+  // a register reload in between.
+  localparam int SWEEP_FOLDERS = 9;
+
+  task automatic test_registers();
+    int steps;
+    finding_covered[1] = 1'b1;
+    finding_covered[6] = 1'b1;
+    steps = 0;
+    for (int number = 1; number <= SWEEP_FOLDERS; number++) begin
+      read_case($sformatf("register_sweep_%0d", number));
+      ensure_table();
+      apply_regs();
+      set_run(1'b1);
+      play_held(0, step_total);
+      check_counters();
+      bus_check(STATUS);
+      steps += step_total;
+    end
+    if (count_steps != steps) fail(0, $sformatf("%0d steps completed of %0d", count_steps, steps));
+    $display("registers: %0d folders, %0d steps, %0d loads in the handover edge, %0d drops, %0d overruns",
+             SWEEP_FOLDERS, count_steps, handover_count, count_drops, count_overruns);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2151,6 +2281,14 @@ module mme_engine_tb;
     end
   end
 
+  initial begin : run_registers
+    wait (run_go);
+    if (test_name == "registers") begin
+      test_registers();
+      run_finished = 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // main
 
@@ -2161,7 +2299,7 @@ module mme_engine_tb;
     $display("run %s, clk %0.3f ns, pclk %0.1f ns at +%0.1f ns, resets %0.1f ns", test_name, clk_period, PCLK_PERIOD, pclk_offset, reset_ns);
     power_on_reset();
     case (test_name)
-      "workload", "halted", "table", "apb_errors", "streams", "newton", "resets", "initial_state": run_go = 1'b1;
+      "workload", "halted", "table", "apb_errors", "streams", "newton", "resets", "initial_state", "registers": run_go = 1'b1;
       default: fail(0, $sformatf("unknown run %s", test_name));
     endcase
     wait (run_finished || !run_go);
