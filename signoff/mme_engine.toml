@@ -22,3 +22,14 @@ lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 synth = "build/mme_engine/synth.v"
 odb = "build/mme_engine/final.odb"
 gds = "build/mme_engine/final.gds"
+
+# The SRAM view limits these inputs to 0.04 ns, the edge of its own tables, which no kit cell can drive.
+[[timing.macro_pin]]
+name = ["*/addr0[*]", "*/addr1[*]", "*/wmask0[*]"]
+reason = "the SRAM's address and mask pins are characterised only up to 0.04 ns, so they are held to the SDC's design-wide 0.75 ns limit, as the flow's run-time copy of the view is"
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every register and leaf clock gate for its scan twin before placement and stitches the chains after it"

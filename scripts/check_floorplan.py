@@ -1,0 +1,250 @@
+"""Hold a floorplanned or placed mme_engine database to the floorplan and scan targets (openroad -python)."""
+
+import argparse
+import os
+import re
+import sys
+
+from openroad import Design, Tech
+
+# targets
+ASPECT_RATIO = (1.0, 1.3)
+UTILIZATION = 0.46
+UTILIZATION_TOLERANCE = 0.04        # at placement, before the clock tree and hold repair
+STRIP_DENSITY_LIMIT = 0.65
+MACRO_TOP_PITCH = 6.9
+MACRO_TOP_OFFSET = 0.8
+CENTRE_PIN_DISTANCE = 20.0
+SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
+SUPPLY_LAYERS = ("met1", "met4", "met5")
+
+SIDES = {
+    "west": [r"voltage_.*", r"angle_.*"],
+    "east": [r"result_.*"],
+    "south": [r"pclk", r"presetn", r"psel", r"penable", r"pwrite", r"paddr.*", r"pwdata.*", r"prdata.*",
+              r"pready", r"pslverr", r"step_trigger", r"clk", r"rst_n"],
+    "north": [r"test_mode", r"scan_enable", r"scan_in.*", r"scan_out.*"],
+}
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("--stage", choices=("floorplan", "place"), default="place")
+parser.add_argument("database")
+arguments = parser.parse_args()
+
+tech = Tech()
+design = Design(tech)
+design.readDb(arguments.database)
+block = design.getBlock()
+unit = block.getDbUnitsPerMicron()
+results = []
+
+
+def um(value):
+    return value / unit
+
+
+def check(name, passed, detail):
+    results.append(passed)
+    print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+
+
+def area(box):
+    return um(box.xMax() - box.xMin()) * um(box.yMax() - box.yMin())
+
+
+def overlap(a, b):
+    width = min(a.xMax(), b.xMax()) - max(a.xMin(), b.xMin())
+    height = min(a.yMax(), b.yMax()) - max(a.yMin(), b.yMin())
+    return um(width) * um(height) if width > 0 and height > 0 else 0.0
+
+
+core, die = block.getCoreArea(), block.getDieArea()
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+macro_boxes = [inst.getBBox() for inst in macros]
+west_macros = sorted((inst for inst in macros if inst.getBBox().xMin() == core.xMin()), key=lambda inst: inst.getBBox().yMin())
+east_macros = sorted((inst for inst in macros if inst.getBBox().xMax() == core.xMax()), key=lambda inst: inst.getBBox().yMin())
+strip_left = max((box.xMax() for box in macro_boxes if box.xMin() == core.xMin()), default=core.xMin())
+strip_right = min((box.xMin() for box in macro_boxes if box.xMax() == core.xMax()), default=core.xMax())
+
+# outline
+ratio = (core.yMax() - core.yMin()) / (core.xMax() - core.xMin())
+check("aspect_ratio", ASPECT_RATIO[0] <= ratio <= ASPECT_RATIO[1],
+      f"core {um(core.xMax() - core.xMin()):.2f} x {um(core.yMax() - core.yMin()):.2f} um, height over width {ratio:.3f} "
+      f"(limit {ASPECT_RATIO[0]} to {ASPECT_RATIO[1]})")
+
+# macros: count, legality, orientation and the top-edge grid
+grid = tech.getDB().getTech().getManufacturingGrid()
+problems = []
+if len(macros) != 8 or len(west_macros) != 4 or len(east_macros) != 4:
+    problems.append(f"{len(macros)} macros, {len(west_macros)} flush west and {len(east_macros)} flush east (want 8, 4, 4)")
+for inst in macros:
+    box, name = inst.getBBox(), inst.getName()
+    if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+        problems.append(f"{name} is {inst.getPlacementStatus()}")
+    if box.xMin() % grid or box.yMin() % grid:
+        problems.append(f"{name} is off the {grid} dbu grid")
+    if box.xMin() < core.xMin() or box.yMin() < core.yMin() or box.xMax() > core.xMax() or box.yMax() > core.yMax():
+        problems.append(f"{name} leaves the core")
+    if inst.getOrient() not in ("R0", "MX", "MY", "R180"):
+        problems.append(f"{name} is turned {inst.getOrient()}")
+    offset = (um(box.yMax()) - MACRO_TOP_OFFSET) % MACRO_TOP_PITCH
+    if min(offset, MACRO_TOP_PITCH - offset) > 0.001:
+        problems.append(f"{name} top edge {um(box.yMax()):.3f} um is not {MACRO_TOP_OFFSET} um above a multiple of {MACRO_TOP_PITCH} um")
+for index, inst in enumerate(macros):
+    for other in macros[index + 1:]:
+        if overlap(inst.getBBox(), other.getBBox()) > 0:
+            problems.append(f"{inst.getName()} overlaps {other.getName()}")
+check("macro_legality", not problems, "; ".join(problems[:6]) or f"{len(macros)} macros placed, on grid, inside the core, apart")
+
+
+def port0_centre(inst):
+    boxes = [iterm.getBBox() for iterm in inst.getITerms() if re.fullmatch(r"dout0\[\d+\]", iterm.getMTerm().getName())]
+    return (sum(box.xMin() + box.xMax() for box in boxes) / 2 / len(boxes), sum(box.yMin() + box.yMax() for box in boxes) / 2 / len(boxes))
+
+
+# Each bank's pair faces across its channel, with port 0 towards the strip.
+problems = []
+for column, toward_east in ((west_macros, True), (east_macros, False)):
+    for slot, inst in enumerate(column):
+        box = inst.getBBox()
+        x, y = port0_centre(inst)
+        facing_east = x > (box.xMin() + box.xMax()) / 2
+        facing_north = y > (box.yMin() + box.yMax()) / 2
+        if facing_east != toward_east or facing_north != (slot % 2 == 0):
+            problems.append(f"{inst.getName()} ({inst.getOrient()}) has port 0 towards the "
+                            f"{'north' if facing_north else 'south'}-{'east' if facing_east else 'west'}")
+check("macro_orientation", not problems and len(macros) == 8,
+      "; ".join(problems[:4]) or "every port 0 faces its bank's channel and the centre strip")
+
+# channels between each bank's pair, and their keep-outs
+channels = []
+for column in (west_macros, east_macros):
+    for lower, upper in zip(column[0::2], column[1::2]):
+        channels.append((lower, upper, lower.getBBox().yMax(), upper.getBBox().yMin()))
+soft = [blockage.getBBox() for blockage in block.getBlockages() if blockage.isSoft()]
+problems = []
+for lower, upper, bottom, top in channels:
+    west = lower.getBBox().xMin() == core.xMin()
+    mouth_x = strip_left if west else strip_right
+    covered = sum(min(box.yMax(), top) - max(box.yMin(), bottom) for box in soft
+                  if box.yMax() > bottom and box.yMin() < top and (box.xMax() == mouth_x if west else box.xMin() == mouth_x))
+    if covered < 0.9 * (top - bottom):
+        problems.append(f"mouth of the channel above {lower.getName()} is {100 * covered / max(top - bottom, 1):.0f}% covered")
+if len(channels) != 4:
+    problems.append(f"{len(channels)} channels between facing macros, want 4")
+check("channel_keepouts", not problems,
+      "; ".join(problems) or f"{len(soft)} soft blockages, every channel mouth covered")
+
+# pins by edge
+problems, pins = [], 0
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    name = bterm.getName()
+    side = next((side for side, patterns in SIDES.items() if any(re.fullmatch(pattern, name) for pattern in patterns)), None)
+    boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+    if side is None or not boxes:
+        problems.append(f"{name} has no planned side or no pin")
+        continue
+    box = boxes[0]
+    found = ("west" if box.xMin() == die.xMin() else "east" if box.xMax() == die.xMax()
+             else "south" if box.yMin() == die.yMin() else "north" if box.yMax() == die.yMax() else "inside")
+    layer = box.getTechLayer().getName()
+    pins += 1
+    if found != side:
+        problems.append(f"{name} on the {found} edge, planned {side}")
+    elif layer not in SIGNAL_LAYERS:
+        problems.append(f"{name} on {layer}")
+    elif side in ("west", "east") and any(macro.yMin() < (box.yMin() + box.yMax()) // 2 < macro.yMax()
+                                          for macro in macro_boxes if (macro.xMin() == core.xMin()) == (side == "west")):
+        problems.append(f"{name} enters behind a macro")
+    elif name in ("clk", "rst_n") and abs(um(box.xMin() + box.xMax()) / 2 - um(die.xMin() + die.xMax()) / 2) > CENTRE_PIN_DISTANCE:
+        problems.append(f"{name} is {abs(um(box.xMin() + box.xMax()) / 2 - um(die.xMax()) / 2):.1f} um from the south centre")
+check("pin_sides", not problems and pins > 0, "; ".join(problems[:6]) or f"{pins} signal pins on their planned edges")
+
+# routing layers for signals and supplies
+problems = []
+low, high = block.getMinRoutingLayer(), block.getMaxRoutingLayer()
+layers = {layer.getRoutingLevel(): layer.getName() for layer in tech.getDB().getTech().getLayers() if layer.getRoutingLevel()}
+if arguments.stage == "place" and (layers.get(low) != SIGNAL_LAYERS[0] or layers.get(high) != SIGNAL_LAYERS[-1]):
+    problems.append(f"signal layers set to {layers.get(low)} to {layers.get(high)}")
+for net in block.getNets():
+    for swire in net.getSWires():
+        for wire in swire.getWires():
+            if not wire.isVia() and wire.getWireShapeType() != "DRCFILL" and wire.getTechLayer().getName() not in SUPPLY_LAYERS:
+                problems.append(f"{net.getName()} has a wire on {wire.getTechLayer().getName()}")
+                break
+    if not net.isSpecial() and net.getWire() is not None:
+        problems.append(f"{net.getName()} is routed already")
+check("routing_layers", not problems, "; ".join(sorted(set(problems))[:4]) or
+      f"signals on {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}, supplies on {', '.join(SUPPLY_LAYERS)}")
+
+# half-select cells between their bank's facing pins: those named so, and whatever reads an SRAM output
+problems, selects = [], 0
+for lower, upper, bottom, top in channels:
+    bank_path = os.path.commonprefix([lower.getName(), upper.getName()]).rpartition(".")[0]
+    named = {inst for inst in cells if re.fullmatch(re.escape(bank_path) + r"\.half_select_\d+", inst.getName())}
+    loads = set()
+    for inst in (lower, upper):
+        for iterm in inst.getITerms():
+            if re.fullmatch(r"dout0\[\d+\]", iterm.getMTerm().getName()) and iterm.getNet() is not None:
+                loads |= {load.getInst() for load in iterm.getNet().getITerms() if load.isInputSignal() and load.getInst() not in (lower, upper)}
+    selects += len(named | loads)
+    if not named:
+        problems.append(f"no half-select cell under {bank_path}")
+    if arguments.stage == "place":
+        outside = [inst.getName() for inst in named | loads if not (bottom <= inst.getBBox().yMin() and inst.getBBox().yMax() <= top)]
+        if outside:
+            problems.append(f"{len(outside)} half-select cells of {bank_path} lie outside its channel")
+if len(channels) != 4:
+    problems.append(f"{len(channels)} channels between facing macros, want 4")
+where = "each inside its channel" if arguments.stage == "place" else "placement not judged yet"
+check("half_select_rows", not problems, "; ".join(problems[:4]) or f"{selects} half-select cells, {where}")
+
+# scan: every register a scan flop, every clock gate with its test enable on scan_enable
+scan_enable = block.findBTerm("scan_enable")
+scan_net = scan_enable.getNet() if scan_enable else None
+problems, registers = [], 0
+for inst in cells:
+    name = inst.getMaster().getName()
+    if re.match(r"sky130_fd_sc_hd__(e?df|dlclkp)", name):
+        problems.append(f"{inst.getName()} is a {name}")
+    elif re.match(r"sky130_fd_sc_hd__s(e?df|dlclkp)", name):
+        registers += 1
+        enable = inst.findITerm("SCE").getNet()
+        if enable is None:
+            problems.append(f"{inst.getName()} has no scan enable")
+        elif arguments.stage == "floorplan" and enable != scan_net:
+            problems.append(f"{inst.getName()} scan enable is not on scan_enable")
+if arguments.stage == "place":
+    print("note: chains are stitched after placement, so their order and length are not judged here")
+if arguments.stage == "floorplan":
+    print("note: the scan swap follows this stage, so registers are not judged here")
+else:
+    check("scan_cells", not problems and registers > 0, "; ".join(problems[:4]) or f"{registers} scan flops and clock gates, every scan enable connected")
+
+if arguments.stage == "place":
+    # utilization over the core less the macros, and the centre strip's own density
+    counted = [inst for inst in cells if not re.search(r"__(fill|decap)", inst.getMaster().getName())]
+    cell_area = sum(area(inst.getBBox()) for inst in counted)
+    core_area = area(core) - sum(area(box) for box in macro_boxes)
+    utilization = cell_area / core_area
+    check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+          f"{cell_area:.0f} um2 of cells and taps over {core_area:.0f} um2 of core less macros = {100 * utilization:.1f}% "
+          f"(plan {100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f})")
+
+    strip_area = um(strip_right - strip_left) * um(core.yMax() - core.yMin())
+    inside = sum(area(inst.getBBox()) for inst in counted if strip_left <= inst.getBBox().xMin() and inst.getBBox().xMax() <= strip_right)
+    check("strip_density", inside / strip_area <= STRIP_DENSITY_LIMIT,
+          f"{inside:.0f} um2 in the {um(strip_right - strip_left):.1f} um strip = {100 * inside / strip_area:.1f}% (limit {100 * STRIP_DENSITY_LIMIT:.0f}%)")
+
+    under = [inst.getName() for inst in cells if any(overlap(inst.getBBox(), box) > 0 for box in macro_boxes)]
+    check("under_macros", not under, f"{len(under)} cells under macros {under[:3]}" if under else "no cell under a macro")
+
+    unplaced = [inst.getName() for inst in cells if not inst.isPlaced()]
+    check("placed", not unplaced, f"{len(unplaced)} cells unplaced" if unplaced else f"{len(cells)} cells placed")
+
+failed = results.count(False)
+print(f"check_floorplan: {len(results) - failed} passed, {failed} failed")
+sys.exit(1 if failed or not results else 0)
