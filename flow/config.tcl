@@ -42,3 +42,7 @@ set met5_pitch 27.2
 
 # placement
 set place_density 0.62
+
+# Placement is wirelength-driven while the RTL misses the period by far. Timing-driven placement kept
+# the resizer's trial fixes as 28% more cell area, and with them discarded it took 64 minutes.
+set place_timing_driven 0

@@ -21,14 +21,17 @@ set_dont_use $dont_use_cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # global placement
-# Timing-driven weights only: the resizer's trial fixes are not kept, since repair follows placement.
-global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
+if {$place_timing_driven} {
+  global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
+} else {
+  global_placement -density $place_density
+}
 
 # ties and electrical repair
 repair_tie_fanout -separation 5 $tie_cell/HI
 repair_tie_fanout -separation 5 $tie_cell/LO
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 
 # detailed placement
 detailed_placement
