@@ -17,7 +17,7 @@ export KIT ?= build/kit
 export FLOW_SDC ?= constraints/func.sdc
 LOGS := $(BUILD)/logs
 
-RTL := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON))
+RTL := $(shell python3 flow/sources.py $(DESIGN_JSON) | sed -n 2p)
 RTL_PATHS := $(addprefix $(SOURCE_ROOT)/,$(RTL))
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -39,7 +39,7 @@ $(KIT)/macros.tcl: scripts/make_macro_list.py
 
 # synthesis
 synth: $(BUILD)/synth.v
-$(BUILD)/synth.v: $(KIT)/macros.tcl flow/synth.tcl flow/config.tcl flow/cell_count.py $(DESIGN_JSON) $(RTL_PATHS)
+$(BUILD)/synth.v: $(KIT)/macros.tcl flow/synth.tcl flow/config.tcl flow/sources.py flow/cell_count.py $(DESIGN_JSON) $(RTL_PATHS)
 	mkdir -p $(LOGS)
 	yosys -q -c flow/synth.tcl -l $(LOGS)/synth.log
 	cat $(BUILD)/synth_cells.rpt
@@ -80,3 +80,49 @@ ci:
 
 clean:
 	rm -rf $(BUILD) $(KIT)
+
+# own checks
+FINAL_NETLIST ?= $(BUILD)/final.v
+FINAL_SPEF ?= $(BUILD)/final.spef
+CTS_ODB ?= $(BUILD)/cts.odb
+SKEW_ODB ?= $(CTS_ODB)
+CHECK_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
+
+.PHONY: checks check-store check-store-final check-xreset check-xreset-rtl check-scan check-skew check-power
+
+checks: check-store check-xreset check-xreset-rtl check-scan check-skew check-power
+
+# coefficient store: eight 256x32 macros, 2,048 words, no 512x32
+check-store: $(BUILD)/synth.v checks/store_check.py checks/netlist.py
+	mkdir -p $(LOGS)
+	python3 checks/store_check.py $(BUILD)/synth.v | tee $(LOGS)/check_store.log
+
+check-store-final: $(FINAL_NETLIST) checks/store_check.py checks/netlist.py
+	mkdir -p $(LOGS)
+	python3 checks/store_check.py $(FINAL_NETLIST) | tee $(LOGS)/check_store_final.log
+
+# no control output unknown after both resets (Icarus, four-state)
+check-xreset: $(BUILD)/synth.v checks/reset_xcheck/run.py checks/reset_xcheck/reset_xcheck_tb.sv checks/simulate.py
+	mkdir -p $(LOGS)
+	python3 checks/reset_xcheck/run.py --netlist $(BUILD)/synth.v | tee $(LOGS)/check_xreset.log
+
+# the same on the RTL
+check-xreset-rtl: checks/reset_xcheck/run.py checks/reset_xcheck/reset_xcheck_tb.sv checks/simulate.py
+	mkdir -p $(LOGS)
+	python3 checks/reset_xcheck/run.py --rtl | tee $(LOGS)/check_xreset_rtl.log
+
+# shift through all nine chains of the stitched netlist
+check-scan: $(FINAL_NETLIST) checks/scan_shift/scan_shift.py checks/netlist.py checks/simulate.py
+	mkdir -p $(LOGS)
+	python3 checks/scan_shift/scan_shift.py $(FINAL_NETLIST) | tee $(LOGS)/check_scan.log
+
+# clk arrival spread over registers and SRAM clk0 pins, one openroad run per corner
+check-skew: $(SKEW_ODB) checks/clock_skew.tcl constraints/func.sdc
+	mkdir -p $(LOGS)
+	SKEW_DB=$(SKEW_ODB) SKEW_CORNER=ss $(CHECK_OPENROAD) checks/clock_skew.tcl | tee $(LOGS)/check_skew_ss.log
+	SKEW_DB=$(SKEW_ODB) SKEW_CORNER=ff $(CHECK_OPENROAD) checks/clock_skew.tcl | tee $(LOGS)/check_skew_ff.log
+
+# standard-cell power halted against full load, limit 15%
+check-power: $(FINAL_NETLIST) $(FINAL_SPEF) checks/idle_power.py checks/power_window.sv checks/cell_models.py
+	mkdir -p $(LOGS)
+	python3 checks/idle_power.py --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) | tee $(LOGS)/check_power.log
