@@ -38,3 +38,13 @@ detailed routing, which no run has reached yet.
      - not routed
      - 50,155 (synthesis of adc6cb8's loop)
      - place-2.rst
+   * - place-3
+     - clean clone of 24511b1
+     - placement
+     - -9.52
+     - -5,054
+     - +0.23 / +0.03
+     - not routed
+     - not routed
+     - 68,208 (84,248 placed)
+     - place-3.rst

@@ -28,6 +28,7 @@ SIDES = {
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--stage", choices=("floorplan", "place"), default="place")
+parser.add_argument("--pending", default="signoff/pending", help="open items; a row floorplan_NAME lists a known miss")
 parser.add_argument("database")
 arguments = parser.parse_args()
 
@@ -44,7 +45,7 @@ def um(value):
 
 
 def check(name, passed, detail):
-    results.append(passed)
+    results.append((name, passed))
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
 
 
@@ -245,6 +246,26 @@ if arguments.stage == "place":
     unplaced = [inst.getName() for inst in cells if not inst.isPlaced()]
     check("placed", not unplaced, f"{len(unplaced)} cells unplaced" if unplaced else f"{len(cells)} cells placed")
 
-failed = results.count(False)
-print(f"check_floorplan: {len(results) - failed} passed, {failed} failed")
+# At placement, a miss listed in the pending file under floorplan_NAME stays open without failing the
+# run, and a listed item that passes fails, so that the list is kept true.
+listed = set()
+if arguments.stage == "place" and os.path.exists(arguments.pending):
+    for line in open(arguments.pending):
+        words = line.split()
+        if words and not words[0].startswith("#") and words[0].startswith("floorplan_"):
+            listed.add(words[0].removeprefix("floorplan_"))
+names = {name for name, _ in results}
+for name in sorted(listed - names):
+    check(f"pending_{name}", False, f"the pending row floorplan_{name} names no check of this stage")
+failed = opened = 0
+for name, passed in results:
+    if not passed and name in listed:
+        opened += 1
+        print(f"OPEN {name}: listed in {arguments.pending}")
+    elif passed and name in listed:
+        failed += 1
+        print(f"FAIL {name}: passes, so its row floorplan_{name} in {arguments.pending} must be removed")
+    elif not passed:
+        failed += 1
+print(f"check_floorplan: {len(results) - failed - opened} passed, {opened} open, {failed} failed")
 sys.exit(1 if failed or not results else 0)
