@@ -69,8 +69,9 @@ run".
        model needs, sums stay in carry-save form across stages and the large
        products take two cycles. The iteration uses 20 cycles and a step
        20k + 12 (72 at three iterations).
-     - ``workload`` (step and iteration cycle figures), first placed run
-       (not yet run)
+     - ``workload`` (step and iteration cycle figures), placed runs
+       place-1 to place-3: open, worst setup slack -9.52 ns at ss in
+       place-3, on the estimate path into the front end and output stage
    * - R6
      - A torque word pairs two basis terms, but the lanes got one term a
        cycle and no cycle added a corner's two lane sums.
@@ -103,8 +104,9 @@ run".
      - The macros are flush with the core edges, the channels carry the
        select rows, and the strip's density is stated and held near 60% or
        below.
-     - floorplan check in CI, global-route overflow of the first placed run
-       (not yet run)
+     - floorplan check in CI: strip density 60.4% in place-2, but 68.9%
+       in place-3 after synthesis grew the netlist (open, listed);
+       global-route overflow (not yet run)
    * - R10
      - A half select at the channel mouth left dout wires up to 364 um,
        over the macro's 27.6 fF output limit on up to 24 bits a macro, and
@@ -112,9 +114,10 @@ run".
      - medium
      - Each bank's select muxes sit in a tapped row in the middle of its
        channel, between the facing pins.
-     - electrical checks of the first routed run (not yet run),
-       global-route overflow at the channel mouths in the first placed run
-       (not yet run)
+     - floorplan check in CI (select cells in their channel row: 25 dout
+       repair buffers outside it in place-3, open, listed), electrical
+       checks of the first routed run and global-route overflow at the
+       channel mouths (not yet run)
    * - S1
      - The speed word was in 2^-16 turn per step, which is 15.3 Hz steps at
        1 MS/s. A 100 Hz machine ran at 106.8 Hz.
