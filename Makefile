@@ -17,7 +17,7 @@ export KIT ?= build/kit
 export FLOW_SDC ?= constraints/func.sdc
 LOGS := $(BUILD)/logs
 
-RTL := $(shell python3 flow/sources.py $(DESIGN_JSON) | sed -n 2p)
+RTL := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON))
 RTL_PATHS := $(addprefix $(SOURCE_ROOT)/,$(RTL))
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -39,7 +39,7 @@ $(KIT)/macros.tcl: scripts/make_macro_list.py
 
 # synthesis
 synth: $(BUILD)/synth.v
-$(BUILD)/synth.v: $(KIT)/macros.tcl flow/synth.tcl flow/config.tcl flow/sources.py flow/cell_count.py $(DESIGN_JSON) $(RTL_PATHS)
+$(BUILD)/synth.v: $(KIT)/macros.tcl flow/synth.tcl flow/config.tcl flow/cell_count.py $(DESIGN_JSON) $(RTL_PATHS)
 	mkdir -p $(LOGS)
 	yosys -q -c flow/synth.tcl -l $(LOGS)/synth.log
 	cat $(BUILD)/synth_cells.rpt
