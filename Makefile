@@ -17,7 +17,7 @@ export KIT ?= build/kit
 export FLOW_SDC ?= constraints/func.sdc
 LOGS := $(BUILD)/logs
 
-RTL := $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON))
+RTL := $(shell python3 flow/sources.py $(DESIGN_JSON) | sed -n 2p)
 RTL_PATHS := $(addprefix $(SOURCE_ROOT)/,$(RTL))
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -39,7 +39,7 @@ $(KIT)/macros.tcl: scripts/make_macro_list.py
 
 # synthesis
 synth: $(BUILD)/synth.v
-$(BUILD)/synth.v: $(KIT)/macros.tcl flow/synth.tcl flow/config.tcl flow/cell_count.py $(DESIGN_JSON) $(RTL_PATHS)
+$(BUILD)/synth.v: $(KIT)/macros.tcl flow/synth.tcl flow/config.tcl flow/sources.py flow/cell_count.py $(DESIGN_JSON) $(RTL_PATHS)
 	mkdir -p $(LOGS)
 	yosys -q -c flow/synth.tcl -l $(LOGS)/synth.log
 	cat $(BUILD)/synth_cells.rpt
@@ -63,9 +63,19 @@ $(BUILD)/pdn.odb: $(BUILD)/scan.odb flow/pdn.tcl
 	$(OPENROAD) -log $(LOGS)/pdn.log flow/pdn.tcl
 	$(call check_log,$(LOGS)/pdn.log)
 
-# global and detailed placement
+# global placement, half-select rows, fanout trees, repair and detailed placement
 place: $(BUILD)/place.odb
-$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl $(FLOW_SDC)
+$(BUILD)/global_place.odb: $(BUILD)/pdn.odb flow/global_place.tcl $(FLOW_SDC)
+	$(OPENROAD) -log $(LOGS)/global_place.log flow/global_place.tcl
+	$(call check_log,$(LOGS)/global_place.log)
+
+$(BUILD)/half_select.odb: $(BUILD)/global_place.odb flow/half_select.py
+	$(OPENROAD_PYTHON) -log $(LOGS)/half_select.log flow/half_select.py
+
+$(BUILD)/fanout_trees.odb: $(BUILD)/half_select.odb flow/fanout_trees.py
+	$(OPENROAD_PYTHON) -log $(LOGS)/fanout_trees.log flow/fanout_trees.py
+
+$(BUILD)/place.odb: $(BUILD)/fanout_trees.odb flow/place.tcl $(FLOW_SDC)
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 	$(call check_log,$(LOGS)/place.log)
 

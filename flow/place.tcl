@@ -1,4 +1,4 @@
-# mme_engine placement
+# mme_engine electrical repair and detailed placement
 
 source flow/config.tcl
 source flow/checks.tcl
@@ -7,7 +7,7 @@ set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
 
-read_db $build/pdn.odb
+read_db $build/fanout_trees.odb
 source flow/libraries.tcl
 read_sdc $::env(FLOW_SDC)
 check_constraints
@@ -19,13 +19,6 @@ set_dont_use $dont_use_cells
 
 # Tie cells beside some cells break the poly rule npc.2, so they keep a site clear on each side.
 set_placement_padding -masters $tie_cell -left 1 -right 1
-
-# global placement
-if {$place_timing_driven} {
-  global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
-} else {
-  global_placement -density $place_density
-}
 
 # ties and electrical repair
 repair_tie_fanout -separation 5 $tie_cell/HI

@@ -7,7 +7,7 @@ set build $::env(BUILD)
 set root $::env(SOURCE_ROOT)
 
 # sources from the design description
-set design [exec python3 -c "import json, sys; d = json.load(open(sys.argv\[1\])); print(d\['top'\]); print(' '.join(d\['files'\])); print(' '.join(d.get('inc', \[\])))" $::env(DESIGN_JSON)]
+set design [exec python3 flow/sources.py $::env(DESIGN_JSON)]
 lassign [split $design "\n"] top files includes
 set sources {}
 foreach file $files { lappend sources [file join $root $file] }
