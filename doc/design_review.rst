@@ -70,8 +70,8 @@ run".
        products take two cycles. The iteration uses 20 cycles and a step
        20k + 12 (72 at three iterations).
      - ``workload`` (step and iteration cycle figures), placed runs
-       place-1 to place-3: open, worst setup slack -9.52 ns at ss in
-       place-3, on the estimate path into the front end and output stage
+       place-1 to place-4: open, worst setup slack -7.16 ns at ss in
+       place-4, on the estimate path into the front end and output stage
    * - R6
      - A torque word pairs two basis terms, but the lanes got one term a
        cycle and no cycle added a corner's two lane sums.
@@ -104,8 +104,8 @@ run".
      - The macros are flush with the core edges, the channels carry the
        select rows, and the strip's density is stated and held near 60% or
        below.
-     - floorplan check in CI: strip density 60.4% in place-2, but 68.9%
-       in place-3 after synthesis grew the netlist (open, listed);
+     - floorplan check in CI: strip density 53.7% in place-4 after the
+       core was widened for the larger netlist (68.9% in place-3);
        global-route overflow (not yet run)
    * - R10
      - A half select at the channel mouth left dout wires up to 364 um,
@@ -114,8 +114,8 @@ run".
      - medium
      - Each bank's select muxes sit in a tapped row in the middle of its
        channel, between the facing pins.
-     - floorplan check in CI (select cells in their channel row: 25 dout
-       repair buffers outside it in place-3, open, listed), electrical
+     - floorplan check in CI (all 256 select cells in their channel rows
+       in place-4, 25 outside them in place-3), electrical
        checks of the first routed run and global-route overflow at the
        channel mouths (not yet run)
    * - S1

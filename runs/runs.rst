@@ -48,3 +48,13 @@ detailed routing, which no run has reached yet.
      - not routed
      - 68,208 (84,248 placed)
      - place-3.rst
+   * - place-4
+     - 34b12e5 with the wider core, half-select placement and fanout trees
+     - placement
+     - -7.16
+     - -2,282
+     - +0.27 / +0.05
+     - not routed
+     - not routed
+     - 91,525
+     - place-4.rst
