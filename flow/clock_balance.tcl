@@ -11,8 +11,9 @@ proc clock_sinks {clock} {
   return $sinks
 }
 
+# The middle of the pin's shapes; for an SRAM that is its clk0 pin on the macro's edge.
 proc pin_location {pin} {
-  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
@@ -53,19 +54,33 @@ proc balance_points {clock leaf_buffer} {
   set split 0
   dict for {net sinks} $by_net {
     if {[llength [clock_branches $net $sinks]] > 0} {
-      set x 0.0
-      set y 0.0
+      # An SRAM clk0 pin gets a buffer of its own beside it, since the macros of one leaf stand
+      # hundreds of microns apart; one shared buffer gave 417 ps at tt at their pins.
+      set groups {}
+      set registers {}
       foreach pin $sinks {
-        lassign [pin_location $pin] px py
-        set x [expr {$x + $px / [llength $sinks]}]
-        set y [expr {$y + $py / [llength $sinks]}]
+        if {[get_property $pin lib_pin_name] eq "clk0"} {
+          lappend groups [list $pin]
+        } else {
+          lappend registers $pin
+        }
       }
-      insert_buffer -buffer_cell $leaf_buffer -net $net -load_pins $sinks \
-        -location [list $x $y] -buffer_name clock_leaf_$::clock_leaf_count -net_name clock_leaf_net_$::clock_leaf_count
-      incr ::clock_leaf_count
-      incr split
-      set driver [get_pins -of_objects [get_nets -of_objects [lindex $sinks 0]] -filter "direction == output"]
-      dict set points [clock_input [get_cells -of_objects $driver]] $sinks
+      if {[llength $registers] > 0} { lappend groups $registers }
+      foreach group $groups {
+        set x 0.0
+        set y 0.0
+        foreach pin $group {
+          lassign [pin_location $pin] px py
+          set x [expr {$x + $px / [llength $group]}]
+          set y [expr {$y + $py / [llength $group]}]
+        }
+        insert_buffer -buffer_cell $leaf_buffer -net $net -load_pins $group \
+          -location [list $x $y] -buffer_name clock_leaf_$::clock_leaf_count -net_name clock_leaf_net_$::clock_leaf_count
+        incr ::clock_leaf_count
+        incr split
+        set driver [get_pins -of_objects [get_nets -of_objects [lindex $group 0]] -filter "direction == output"]
+        dict set points [clock_input [get_cells -of_objects $driver]] $group
+      }
       continue
     }
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -138,3 +153,95 @@ proc balance_clock {clock leaf_buffer delay_cell step window rounds} {
   estimate_parasitics -placement
   utl::info FLW 34 [format "clock balance: spread %.3f ns after %d delay cells" [clock_spread $clock] $::clock_delay_count]
 }
+
+# The tree builder balances the free branches against the gated ones with chains of its root buffer
+# (clkbuf_16), and these toggle on every edge while the engine is halted. Each chain of at least
+# `shortest` such buffers, each feeding only the next, is rebuilt from slow delay cells of about the
+# same delay at the slow corner. Shorter chains are kept, since one delay cell is coarser than them.
+proc delay_chains {} {
+  set block [ord::get_db_block]
+  set is_delay [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf* [$inst getName]]} { dict set is_delay [$inst getName] $inst }
+  }
+  set chains {}
+  dict for {name inst} $is_delay {
+    # a head is not fed by a delay buffer that feeds it alone
+    set input_net [[$inst findITerm A] getNet]
+    set driver [$input_net getFirstOutput]
+    if {$driver ne "NULL" && [dict exists $is_delay [[$driver getInst] getName]] \
+        && [llength [$input_net getITerms]] == 2} continue
+    set chain [list $inst]
+    set current $inst
+    while 1 {
+      set output_net [[$current findITerm X] getNet]
+      set loads {}
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      if {[llength $loads] != 1 || [llength [$output_net getBTerms]] != 0} break
+      set next [[lindex $loads 0] getInst]
+      if {![dict exists $is_delay [$next getName]]} break
+      lappend chain $next
+      set current $next
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+proc rebuild_delay_chains {chain_cell shortest} {
+  estimate_parasitics -placement
+  set plans {}
+  foreach chain [delay_chains] {
+    if {[llength $chain] < $shortest} continue
+    # The last buffer stays and drives the branch; the cells ahead of it are replaced.
+    set tail [lindex $chain end]
+    set names {}
+    foreach inst [lrange $chain 0 end-1] { lappend names [$inst getName] }
+    set tail_input "[$tail getName]/A"
+    set head_arrival [get_property [get_pins [lindex $names 0]/A] arrival_max_rise]
+    set target [get_property [get_pins $tail_input] arrival_max_rise]
+    set box [$tail getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    lappend plans [list $names $tail_input $location $target $head_arrival]
+  }
+  # Upstream chains first. Each is rebuilt until its last buffer's input arrives as late as before,
+  # less at most one delay cell, and never later, since the balance that follows only adds delay.
+  set plans [lsort -real -index 4 $plans]
+  set removed 0
+  set added 0
+  foreach plan $plans {
+    lassign $plan names tail_input location target
+    # An empty list would strip every buffer of the design.
+    if {[llength $names] == 0} continue
+    remove_buffers {*}$names
+    incr removed [llength $names]
+    set count 0
+    set pin [get_pins $tail_input]
+    while {[get_property $pin arrival_max_rise] < $target} {
+      insert_buffer -buffer_cell $chain_cell -load_pins $pin -location $location \
+        -buffer_name clock_chain_$::clock_chain_count -net_name clock_chain_net_$::clock_chain_count
+      incr ::clock_chain_count
+      if {[get_property $pin arrival_max_rise] > $target} {
+        # insert_buffer may add a suffix to the name, so the new cell is found as the pin's driver.
+        # remove_buffers with a name that matches nothing would strip every buffer of the design.
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set cell [get_cells -quiet -of_objects $driver]
+        if {[llength $cell] != 1 || [get_property $cell ref_name] ne $chain_cell} {
+          utl::error FLW 43 "delay chain ahead of $tail_input: the last delay cell is not found"
+        }
+        remove_buffers [get_full_name $cell]
+        break
+      }
+      incr count
+    }
+    incr added $count
+    utl::info FLW 39 [format "delay chain ahead of %s: %d buffers replaced by %d delay cells, %.3f ns short" \
+      $tail_input [llength $names] $count [expr {$target - [get_property $pin arrival_max_rise]}]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  utl::info FLW 38 "[llength $plans] delay chains rebuilt: $removed tree buffers replaced by $added $chain_cell"
+}
+set ::clock_chain_count 0

@@ -67,6 +67,12 @@ set clock_delay_step 0.30
 set clock_balance_window 0.40
 set clock_balance_rounds 4
 
+# The tree builder's own latency chains of clkbuf_16 on the free branches toggle while the engine is
+# halted. Chains of at least four are rebuilt from slow delay cells, ahead of the chain's last buffer.
+set clock_chain_cell sky130_fd_sc_hd__clkdlybuf4s50_1
+set clock_chain_shortest 4
+if {[info exists ::env(CLOCK_CHAIN_CELL)]} { set clock_chain_cell $::env(CLOCK_CHAIN_CELL) }
+
 # timing repair after the tree
 # Setup repair is capped while the netlist misses the period by several nanoseconds. Slew, setup and
 # hold are repaired again on extracted parasitics in the ECO stage after routing.
@@ -104,3 +110,5 @@ set eco_cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set eco_setup_margin 0.05
 set eco_passes 50
 set eco_buffer_percent 5
+# slew at clock sinks at ss for the clock drivers' sizing; sign-off's limit is 150 ps at tt
+set eco_clock_slew 0.20

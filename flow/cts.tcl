@@ -55,6 +55,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 report_cts -out_file $reports/cts.rpt
+if {$clock_chain_cell ne ""} {
+  rebuild_delay_chains $clock_chain_cell $clock_chain_shortest
+}
 
 # skew balance against the latest leaf
 balance_clock clk $clock_leaf_buffer $clock_delay_cell $clock_delay_step $clock_balance_window $clock_balance_rounds
