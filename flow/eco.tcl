@@ -50,6 +50,44 @@ foreach inst [$block getInsts] {
 # repair
 # Nets that the repair touches take global-route parasitics, the rest keep their extraction.
 global_route -start_incremental
+
+# Clock drivers whose sinks see a slow edge are sized up, since sign-off limits the slew at clock
+# pins to 150 ps at tt and run route-3 read up to 498 ps there. The repair's extraction is at ss,
+# where the same edges are about 1.5 times slower (0.461 against 0.301 ns at one tree cell of the
+# placed tree), so the limit here is 0.20 ns at ss.
+proc upsize_clock_drivers {limit} {
+  set next [dict create \
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 \
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]
+  set resized 0
+  set kept 0
+  foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__clkbuf_*"] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set net [get_nets -quiet -of_objects $output]
+    if {[llength $net] == 0} continue
+    set worst 0.0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $load slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $limit} continue
+    set master [get_property $cell ref_name]
+    if {![dict exists $next $master]} {
+      incr kept
+      utl::warn FLW 66 [format "clock driver %s (%s) gives %.3f ns and has no larger size" [get_full_name $cell] $master $worst]
+      continue
+    }
+    replace_cell $cell [dict get $next $master]
+    incr resized
+  }
+  utl::info FLW 65 "clock drivers over [format %.3f $limit] ns at their sinks: $resized sized up, $kept at the largest size"
+  return $resized
+}
+for {set round 1} {$round <= 2} {incr round} {
+  if {[upsize_clock_drivers $eco_clock_slew] == 0} break
+}
+report_corners "clock drivers sized"
+
 repair_design -slew_margin 10 -cap_margin 10
 report_corners "slew repaired"
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_passes \

@@ -8,8 +8,8 @@ set reports $build/reports
 file mkdir $reports
 
 source flow/libraries.tcl
-# The routed database, or its ECO when the flow runs one.
-set source route
+# The routed database after the ECO and the antenna repair, or an earlier stage by FINAL_SOURCE.
+set source route_antenna
 if {[info exists ::env(FINAL_SOURCE)]} { set source $::env(FINAL_SOURCE) }
 read_db $build/$source.odb
 set ::clock_tree_built 1
