@@ -67,6 +67,8 @@ proc upsize_clock_drivers {limit} {
     if {[llength $net] == 0} continue
     set worst 0.0
     foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      # register and SRAM clock pins only; the slew inside the tree is held to Liberty's limits
+      if {![get_property $load is_register_clock]} continue
       set slew [get_property $load slew_max]
       if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
     }
