@@ -700,6 +700,17 @@ middle of the centre strip, so both gated branches reach the macro clock
 pins at the inner edges of the two macro columns. Skew across every
 core-domain sink, the macro clock pins included, must stay within 0.6 ns.
 
+The tree builder evens out the latency of the gated branches against the
+free one with chains of ``clkbuf_16`` ahead of the free leaves. Those chains
+toggle while the engine is halted, so every chain of four or more buffers is
+rebuilt from ``clkdlybuf4s50_1`` delay cells ahead of its last buffer. Leaves
+that still come early then get ``clkdlybuf4s15_1`` cells ahead of their
+driver until every leaf lies within 0.4 ns of the latest sink at ss. After
+routing, the ECO stage repeats this on the extracted wires with a 0.5 ns
+window and sizes up the leaf drivers whose clock pins see more than 0.2 ns
+of slew at ss. Each SRAM ``clk0`` pin has a leaf buffer of its own beside
+the pin, because the macros of one leaf stand hundreds of microns apart.
+
 The only crossing between the two clocks is the APB bridge. It uses a
 four-phase request and acknowledge with ``mme_sync`` two-flop synchronisers
 each way. Address, data and direction are held from request to

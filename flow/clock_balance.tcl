@@ -107,7 +107,7 @@ proc sink_window {sinks} {
 
 # One round: every leaf whose earliest sink lies more than a window ahead of the latest sink of the
 # clock gets delay cells at its balance point, to bring its middle to the middle of the window.
-proc balance_round {points delay_cell step window} {
+proc balance_round {points delay_cell step window {prefix clock_delay}} {
   set late ""
   set windows [dict create]
   dict for {point sinks} $points {
@@ -124,7 +124,7 @@ proc balance_round {points delay_cell step window} {
     set location [pin_location $pin]
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-        -location $location -buffer_name clock_delay_$::clock_delay_count -net_name clock_delay_net_$::clock_delay_count
+        -location $location -buffer_name ${prefix}_$::clock_delay_count -net_name ${prefix}_net_$::clock_delay_count
       incr ::clock_delay_count
       incr added
     }

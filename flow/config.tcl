@@ -112,3 +112,9 @@ set eco_passes 50
 set eco_buffer_percent 5
 # slew at clock sinks at ss for the clock drivers' sizing; sign-off's limit is 150 ps at tt
 set eco_clock_slew 0.20
+# Leaves more than this window ahead of the latest sink at ss get delay cells in the ECO.
+set eco_clock_window 0.50
+# Clock nets still over the slew after sizing get a buffer for each 200 um square of sinks that lies
+# more than 300 um from the driver.
+set eco_clock_group 200.0
+set eco_clock_distance 300.0

@@ -88,7 +88,69 @@ proc upsize_clock_drivers {limit} {
 for {set round 1} {$round <= 2} {incr round} {
   if {[upsize_clock_drivers $eco_clock_slew] == 0} break
 }
-report_corners "clock drivers sized"
+
+# Clock nets that stay slow after sizing run long routed wires to far sinks (run route-4 read 2.1 ns
+# at ss on SRAM clk0 pins fed from the middle of the strip). Their far sinks are grouped by location,
+# and each group gets a buffer halfway between the driver and the group.
+proc split_clock_nets {limit buffer group_size min_distance} {
+  set added 0
+  set nets 0
+  foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__clkbuf_* || ref_name =~ sky130_fd_sc_hd__*dlclkp_*"] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set net [get_nets -quiet -of_objects $output]
+    if {[llength $net] == 0} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set worst 0.0
+    foreach load $loads {
+      set slew [get_property $load slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $limit} continue
+    lassign [pin_location $output] driver_x driver_y
+    set groups [dict create]
+    foreach load $loads {
+      lassign [pin_location $load] x y
+      dict lappend groups "[expr {int($x / $group_size)}] [expr {int($y / $group_size)}]" $load
+    }
+    set split 0
+    dict for {key group} $groups {
+      set x 0.0
+      set y 0.0
+      foreach load $group {
+        lassign [pin_location $load] px py
+        set x [expr {$x + $px / [llength $group]}]
+        set y [expr {$y + $py / [llength $group]}]
+      }
+      if {abs($x - $driver_x) + abs($y - $driver_y) < $min_distance} continue
+      set location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]
+      insert_buffer -buffer_cell $buffer -load_pins $group -location $location \
+        -buffer_name eco_clock_split_$::clock_split_count -net_name eco_clock_split_net_$::clock_split_count
+      incr ::clock_split_count
+      incr added
+      incr split
+    }
+    if {$split > 0} { incr nets }
+  }
+  utl::info FLW 69 "clock nets over [format %.3f $limit] ns at a load: $nets split with $added buffers"
+  return $added
+}
+source flow/clock_balance.tcl
+set ::clock_split_count 0
+split_clock_nets $eco_clock_slew $clock_root_buffer $eco_clock_group $eco_clock_distance
+report_corners "clock drivers sized and nets split"
+
+# Routing moves the leaves apart again, so leaves that now come early get delay cells ahead of them,
+# as in the tree stage but on the extracted wires and with a wider window.
+set ::clock_leaf_count 0
+set ::clock_delay_count 0
+set points [balance_points clk $clock_leaf_buffer]
+for {set round 1} {$round <= 2} {incr round} {
+  set spread [clock_spread clk]
+  set added [balance_round $points $clock_delay_cell $clock_delay_step $eco_clock_window eco_clock_delay]
+  utl::info FLW 67 [format "clock balance on extracted wires, round %d: spread %.3f ns, %d delay cells added" $round $spread $added]
+  if {$added == 0} break
+}
+utl::info FLW 68 [format "clock balance on extracted wires: spread %.3f ns" [clock_spread clk]]
 
 repair_design -slew_margin 10 -cap_margin 10
 report_corners "slew repaired"
