@@ -40,11 +40,24 @@ report_corners "routed, extracted"
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports/eco_before_setup_slow.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_electrical.rpt
 
-# cells as routed
+# cells and net terminals as routed
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_terminals {net} {
+  set terminals {}
+  foreach iterm [$net getITerms] {
+    lappend terminals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] { lappend terminals [$bterm getName] }
+  return [lsort $terminals]
+}
+set terminals_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set terminals_before [$net getName] [net_terminals $net]
 }
 
 # repair
@@ -155,7 +168,7 @@ utl::info FLW 68 [format "clock balance on extracted wires: spread %.3f ns" [clo
 repair_design -slew_margin 10 -cap_margin 10
 report_corners "slew repaired"
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_passes \
-  -max_buffer_percent $eco_buffer_percent -skip_gate_cloning
+  -max_buffer_percent $eco_buffer_percent -skip_gate_cloning -skip_buffer_removal
 report_corners "setup repaired"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 report_corners "hold repaired"
@@ -183,8 +196,9 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Every net on a changed cell loses its wires, since its pins moved or changed shape. Nets whose cells
-# the repair removed are rerouted by the incremental router itself.
+# Every net on a changed cell loses its wires, since its pins moved or changed shape, and so does every
+# net whose terminals changed. Where a buffer was removed, the incremental router joined the two nets'
+# wires with a diagonal segment, which the detailed router refused (DRT-1010 on 60 nets in run route-4).
 set rerouted [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -193,6 +207,17 @@ foreach inst $changed {
     dict set rerouted [$net getName] $net
   }
 }
+set terminals_changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+  set name [$net getName]
+  if {![dict exists $terminals_before $name] || [dict get $terminals_before $name] ne [net_terminals $net]} {
+    dict set rerouted $name $net
+    incr terminals_changed
+  }
+}
+utl::info FLW 61 "$terminals_changed further nets with changed terminals"
+
 dict for {name net} $rerouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
