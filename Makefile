@@ -106,13 +106,13 @@ $(BUILD)/route.odb: $(BUILD)/global_route.odb flow/detail_route.tcl
 
 # setup ECO on the routed database: sizing on extracted parasitics, then rerouting
 eco: $(BUILD)/route_eco.odb
-$(BUILD)/route_eco.odb: $(BUILD)/route.odb flow/eco.tcl
+$(BUILD)/route_eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/clock_balance.tcl flow/route_wires.tcl
 	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 	$(call check_log,$(LOGS)/eco.log)
 
 # antenna diodes on the ECO's routed database, then the router again
 antenna: $(BUILD)/route_antenna.odb
-$(BUILD)/route_antenna.odb: $(BUILD)/route_eco.odb flow/antenna.tcl
+$(BUILD)/route_antenna.odb: $(BUILD)/route_eco.odb flow/antenna.tcl flow/route_wires.tcl
 	$(OPENROAD) -log $(LOGS)/antenna.log flow/antenna.tcl
 	$(call check_log,$(LOGS)/antenna.log)
 

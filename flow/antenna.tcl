@@ -49,6 +49,13 @@ foreach inst [$block getInsts] {
 utl::info FLW 70 "antenna repair: $diodes diodes added, $moved other cells moved"
 check_placement -verbose
 
+source flow/route_wires.tcl
+set extended [extended_point_nets]
+foreach net $extended {
+  odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 73 "[llength $extended] nets with extended wire ends lose their wires"
+
 detailed_route -output_drc $reports/antenna_drc.rpt -droute_end_iter $route_iterations -verbose 1
 set drc_count 0
 if {[file exists $reports/antenna_drc.rpt]} {

@@ -217,6 +217,14 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 61 "$terminals_changed further nets with changed terminals"
+source flow/route_wires.tcl
+set extended 0
+foreach net [extended_point_nets] {
+  if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
+  dict set rerouted [$net getName] $net
+  incr extended
+}
+utl::info FLW 64 "$extended further nets with extended wire ends"
 
 dict for {name net} $rerouted {
   set wire [$net getWire]
@@ -234,7 +242,7 @@ if {[file exists $reports/eco_drc.rpt]} {
   set drc_count [llength [regexp -all -inline {violation type:} [read $drc_file]]]
   close $drc_file
 }
-utl::info FLW 64 "ECO routing left $drc_count violations"
+utl::info FLW 59 "ECO routing left $drc_count violations"
 check_antennas -report_file $reports/antenna_eco.rpt
 global_connect
 check_supplies
