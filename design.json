@@ -11,6 +11,7 @@
     "rtl/mme_reciprocal.sv",
     "rtl/mme_newton.sv",
     "rtl/mme_mac_lane.sv",
+    "rtl/mme_ring_lane.sv",
     "rtl/mme_lane_array.sv",
     "rtl/mme_sram_256x32.sv",
     "rtl/mme_coef_bank.sv",

@@ -149,7 +149,7 @@ module mme_engine
   logic               mac_torque;
   logic               mac_direct;
   logic [3:0]         mac_word;
-  logic signed [39:0] lane_sum [0:LANES-1];
+  logic signed [39:0] lane_sum [0:LANE_SUMS-1];
 
   // The flow stitches the nine chains after placement and drives these then.
   assign scan_out = '0;

@@ -1,7 +1,9 @@
-// The synthesis lanes. Lane 2c takes the low half of corner c's coefficient word and lane 2c + 1 the high
-// half, so for flux words the even lanes build the d-flux sums and the odd lanes the q-flux sums. For
-// torque words the even lanes take basis term 2j and the odd lanes term 2j + 1. The basis term for the
-// next word is selected and registered one cycle ahead of its multiply.
+// The synthesis lanes. With eight lanes, lane 2c takes the low half of corner c's coefficient word and
+// lane 2c + 1 the high half, so for flux words the even lanes build the d-flux sums and the odd lanes the
+// q-flux sums. For torque words the even lanes take basis term 2j and the odd lanes term 2j + 1. The
+// basis term for the next word is selected and registered one cycle ahead of its multiply. With six or
+// seven lanes the eight sums circulate through the lanes on a ring, and the lanes take the coefficient
+// stream LANES at a time from the current and the previous word.
 module mme_lane_array
   import mme_pkg::*;
 (
@@ -17,17 +19,28 @@ module mme_lane_array
   input  logic [3:0]         mac_word,
 
   input  logic [31:0]        coefficient [0:3],
-  output logic signed [39:0] lane_sum [0:LANES-1]
+  output logic signed [39:0] lane_sum [0:LANE_SUMS-1]
 );
 
-  // The fetch sequence reads one word per cycle and so paces exactly eight lanes. Fewer lanes would need
-  // the coefficient stream split over more cycles, which is not built, so any other count must stop
-  // elaboration. Verilator reports an elaboration $fatal as a warning when warnings are not fatal, so the
-  // branch also names a module that does not exist.
-  if (LANES != 8) begin : g_lanes_check
-    $fatal(1, "mme_lane_array: LANES = %0d, but only eight lanes are paced by the fetch sequence", LANES);
-    lane_count_must_be_eight u_lane_count_must_be_eight ();
+  // Six to eight lanes are scheduled. An elaboration $fatal is only a warning in Verilator when warnings
+  // are not fatal, so the branch also names a module that does not exist.
+  if (LANES < 6 || LANES > 8) begin : g_lanes_check
+    $fatal(1, "mme_lane_array: LANES = %0d, but only six to eight lanes are scheduled", LANES);
+    lane_count_must_be_six_to_eight u_lane_count_must_be_six_to_eight ();
   end
+
+  // Lanes that keep their own sums. The loops below are empty when the sums share fewer lanes.
+  localparam int OWN_SUM_LANES = (LANES == LANE_SUMS) ? LANES : 0;
+
+  // word offsets at which lane 0 starts a multiply cycle
+  function automatic logic [LANE_SUMS-1:0] phases();
+    logic [LANE_SUMS-1:0] seen;
+    seen = '0;
+    for (int t = 0; t < FLUX_MAC_CYCLES; t++) begin
+      seen[t * LANES % LANE_SUMS] = 1'b1;
+    end
+    return seen;
+  endfunction
 
   logic [3:0]         pair;
   logic [3:0]         index_low;
@@ -51,7 +64,7 @@ module mme_lane_array
   end
 
   // Every lane has its own copy of the restart, which selects all 40 bits of its running sum.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_restart
+  for (genvar lane = 0; lane < OWN_SUM_LANES; lane++) begin : g_restart
     (* keep *) logic copy;
 
     (* keep *) always_ff @(posedge clk or negedge rst_n) begin
@@ -69,7 +82,7 @@ module mme_lane_array
   // term bit feeds the rows of two lanes only. Basis term 3 is only guaranteed from the edge that starts
   // its multiply in the first iteration, so that multiply takes it straight from the basis generator
   // instead of the term register.
-  for (genvar corner = 0; corner < 4; corner++) begin : g_term
+  for (genvar corner = 0; corner < OWN_SUM_LANES / 2; corner++) begin : g_term
     (* keep *) logic signed [15:0] term_low;
     (* keep *) logic signed [15:0] term_high;
     (* keep *) logic               direct_low;
@@ -97,7 +110,7 @@ module mme_lane_array
   end
 
   // lanes
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+  for (genvar lane = 0; lane < OWN_SUM_LANES; lane++) begin : g_lane
     localparam int CORNER = lane / 2;
     localparam int HALF = lane % 2;
 
@@ -116,6 +129,161 @@ module mme_lane_array
     );
 
     assign lane_sum[lane] = sum;
+  end
+
+  // paced lanes
+  // The sums sit on a ring of LANE_SUMS registers. In each multiply cycle lane j adds its product to ring
+  // position j and writes the result to position j + LANE_SUMS - LANES, while the positions past the
+  // lanes move down by LANES. The ring turns by the lane count, as the coefficient stream does, so every
+  // sum meets each of its own coefficients on some lane.
+  if (LANES < LANE_SUMS) begin : g_paced
+    localparam int PARKED = LANE_SUMS - LANES;
+    localparam int FLUX_COEFFICIENTS = LANE_SUMS * BASIS_TERMS;
+    localparam int TORQUE_COEFFICIENTS = LANE_SUMS * TORQUE_WORDS;
+
+    // The ring stops a pass turned by the pass's coefficient slots, so sum s is read from position s
+    // less that turn.
+    localparam int FLUX_TURN = FLUX_MAC_CYCLES * LANES % LANE_SUMS;
+    localparam int TORQUE_TURN = TORQUE_MAC_CYCLES * LANES % LANE_SUMS;
+
+    // Lanes that meet word 3 in the fourth multiply cycle take it straight from the basis generator, as
+    // the eight-lane array does.
+    localparam int DIRECT_CYCLE = 3;
+    localparam int DIRECT_WORD = 3;
+
+    localparam logic [LANE_SUMS-1:0] PHASES = phases();
+
+    // radix-4 digits of a basis term, digit i in bits 3i + 2 .. 3i as {negative, two, one}
+    function automatic logic [23:0] booth_digits(input logic [15:0] value);
+      logic [16:0] extended;
+      logic [2:0]  bits;
+      logic [23:0] digits;
+      extended = {value, 1'b0};
+      for (int i = 0; i < 8; i++) begin
+        bits = extended[2 * i +: 3];
+        digits[3 * i + 2] = bits[2];
+        digits[3 * i + 1] = bits == 3'b100 || bits == 3'b011;
+        digits[3 * i] = bits[1] ^ bits[0];
+      end
+      return digits;
+    endfunction
+
+    logic [3:0]         pass_cycle;
+    logic [7:0]         stream_start;
+    logic [2:0]         phase;
+    logic               crossing;
+    logic [31:0]        previous [0:3];
+    logic [15:0]        window [0:2*LANE_SUMS-1];
+    logic signed [39:0] ring [0:LANE_SUMS-1];
+    logic signed [39:0] total [0:LANES-1];
+
+    // stream position of the coming multiply cycle, and lane 0's offset in its word
+    assign pass_cycle = mac_torque ? mac_word - 4'd11 : mac_word;
+    assign stream_start = 8'(pass_cycle) * 8'(LANES);
+    assign phase = stream_start[2:0];
+    assign crossing = 4'(phase) + 4'(LANES) > 4'(LANE_SUMS);
+
+    // In a cycle that straddles two words the coefficient register already holds the newer one, so the
+    // older word is copied at the same edge.
+    always_ff @(posedge clk) begin
+      if (mac_load && crossing) begin
+        previous <= coefficient;
+      end
+    end
+
+    // the previous word's coefficients, then the current word's, in sum order
+    for (genvar slot = 0; slot < LANE_SUMS; slot++) begin : g_window
+      assign window[slot] = previous[slot / 2][16 * (slot % 2) +: 16];
+      assign window[LANE_SUMS + slot] = coefficient[slot / 2][16 * (slot % 2) +: 16];
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic [7:0]         position;
+      logic [3:0]         word;
+      logic               padding;
+      logic [3:0]         index;
+      logic signed [15:0] multiplicand;
+      logic [23:0]        digits;
+
+      (* keep *) logic [LANE_SUMS-1:0] phase_copy;
+      (* keep *) logic                 restart_copy;
+      (* keep *) logic [23:0]          term_digits;
+
+      // The last cycle of a pass has lanes past the last coefficient. They take zero digits and pass
+      // their ring position through.
+      assign position = stream_start + 8'(lane);
+      assign word = position[6:3];
+      assign padding = position >= 8'(mac_torque ? TORQUE_COEFFICIENTS : FLUX_COEFFICIENTS);
+      assign index = padding ? 4'd0 : mac_torque ? {word[2:0], position[0]} : word;
+
+      (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          phase_copy <= '0;
+          restart_copy <= 1'b0;
+        end else begin
+          phase_copy <= LANE_SUMS'(1) << phase;
+          restart_copy <= position < 8'(LANE_SUMS);
+        end
+      end
+
+      (* keep *) always_ff @(posedge clk) begin
+        if (mac_load) begin
+          term_digits <= padding ? '0 : booth_digits(basis[index]);
+        end
+      end
+
+      if ((DIRECT_CYCLE * LANES + lane) / LANE_SUMS == DIRECT_WORD) begin : g_direct
+        (* keep *) logic direct;
+
+        (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            direct <= 1'b0;
+          end else begin
+            direct <= mac_direct && word == 4'(DIRECT_WORD);
+          end
+        end
+
+        assign digits = direct ? booth_digits(basis[DIRECT_WORD]) : term_digits;
+      end else begin : g_stored
+        assign digits = term_digits;
+      end
+
+      // coefficient select
+      // The phase flops are one-hot, so the select is an AND-OR over the offsets that occur. A cycle
+      // that straddles two words starts in the previous one.
+      always_comb begin
+        multiplicand = '0;
+        for (int offset = 0; offset < LANE_SUMS; offset++) begin
+          if (PHASES[offset] && phase_copy[offset]) begin
+            multiplicand = multiplicand | window[offset + lane + (offset + LANES > LANE_SUMS ? 0 : LANE_SUMS)];
+          end
+        end
+      end
+
+      mme_ring_lane u_lane (
+        .digits      (digits),
+        .coefficient (multiplicand),
+        .restart     (restart_copy),
+        .running     (ring[lane]),
+        .total       (total[lane])
+      );
+    end
+
+    always_ff @(posedge clk) begin
+      if (active) begin
+        for (int k = 0; k < PARKED; k++) begin
+          ring[k] <= ring[k + LANES];
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          ring[PARKED + lane] <= total[lane];
+        end
+      end
+    end
+
+    for (genvar sum = 0; sum < LANE_SUMS; sum++) begin : g_sum
+      assign lane_sum[sum] = mac_torque ? ring[(sum + LANE_SUMS - TORQUE_TURN) % LANE_SUMS]
+                                        : ring[(sum + LANE_SUMS - FLUX_TURN) % LANE_SUMS];
+    end
   end
 
 endmodule

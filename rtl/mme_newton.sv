@@ -43,31 +43,32 @@ module mme_newton
   output logic               mac_torque,
   output logic               mac_direct,
   output logic [3:0]         mac_word,
-  input  logic signed [39:0] lane_sum [0:LANES-1]
+  input  logic signed [39:0] lane_sum [0:LANE_SUMS-1]
 );
 
   // grid limits, 7 - 2^-16 and 15 - 2^-16
   localparam logic [18:0] EST_D_LIMIT = 19'(7 * 65536 - 1);
   localparam logic [19:0] EST_Q_LIMIT = 20'(15 * 65536 - 1);
 
-  // iteration cycles
-  localparam logic [4:0] FETCH_LAST = 5'd10;
-  localparam logic [4:0] MAC_LAST = 5'd11;
-  localparam logic [4:0] RESOLVE = 5'd13;
-  localparam logic [4:0] SLOPE = 5'd14;
-  localparam logic [4:0] RESIDUAL = 5'd15;
-  localparam logic [4:0] PRODUCT = 5'd16;
-  localparam logic [4:0] COMBINE = 5'd17;
-  localparam logic [4:0] SCALE = 5'd18;
-  localparam logic [4:0] CORRECT = 5'd19;
+  // iteration cycles, 10 to 19 with eight lanes
+  // Word w is addressed in cycle floor(8w / LANES), two cycles before its first coefficient reaches a lane.
+  localparam logic [4:0] FETCH_LAST = 5'(LANE_SUMS * (BASIS_TERMS - 1) / LANES);
+  localparam logic [4:0] MAC_LAST = 5'(FLUX_MAC_CYCLES);
+  localparam logic [4:0] RESOLVE = 5'(FLUX_MAC_CYCLES + 2);
+  localparam logic [4:0] SLOPE = 5'(FLUX_MAC_CYCLES + 3);
+  localparam logic [4:0] RESIDUAL = 5'(FLUX_MAC_CYCLES + 4);
+  localparam logic [4:0] PRODUCT = 5'(FLUX_MAC_CYCLES + 5);
+  localparam logic [4:0] COMBINE = 5'(FLUX_MAC_CYCLES + 6);
+  localparam logic [4:0] SCALE = 5'(FLUX_MAC_CYCLES + 7);
+  localparam logic [4:0] CORRECT = 5'(FLUX_MAC_CYCLES + 8);
 
-  // torque pass cycles
-  localparam logic [4:0] TORQUE_FETCH_LAST = 5'd4;
-  localparam logic [4:0] TORQUE_MAC_LAST = 5'd5;
-  localparam logic [4:0] TORQUE_RESOLVE = 5'd7;
-  localparam logic [4:0] TORQUE_SLOPE = 5'd8;
-  localparam logic [4:0] TORQUE_VALUE = 5'd9;
-  localparam logic [4:0] TORQUE_LAST = 5'd10;
+  // torque pass cycles, 4 to 10 with eight lanes
+  localparam logic [4:0] TORQUE_FETCH_LAST = 5'(LANE_SUMS * (TORQUE_WORDS - 1) / LANES);
+  localparam logic [4:0] TORQUE_MAC_LAST = 5'(TORQUE_MAC_CYCLES);
+  localparam logic [4:0] TORQUE_RESOLVE = 5'(TORQUE_MAC_CYCLES + 2);
+  localparam logic [4:0] TORQUE_SLOPE = 5'(TORQUE_MAC_CYCLES + 3);
+  localparam logic [4:0] TORQUE_VALUE = 5'(TORQUE_MAC_CYCLES + 4);
+  localparam logic [4:0] TORQUE_LAST = 5'(TORQUE_MAC_CYCLES + 5);
 
   localparam logic [3:0] TORQUE_WORD = 4'd11;
 
@@ -148,6 +149,25 @@ module mme_newton
       return total[19:0];
     end
     return top[carry][5] ? -20'sd524288 : 20'sd524287;
+  endfunction
+
+  // paced fetch, word w read in cycle floor(8w / LANES)
+  function automatic logic [31:0] read_cycles();
+    logic [31:0] cycles;
+    cycles = '0;
+    for (int word = 0; word < BASIS_TERMS; word++) begin
+      cycles[LANE_SUMS * word / LANES] = 1'b1;
+    end
+    return cycles;
+  endfunction
+
+  function automatic logic [31:0][3:0] read_words();
+    logic [31:0][3:0] words;
+    words = '0;
+    for (int word = 0; word < BASIS_TERMS; word++) begin
+      words[LANE_SUMS * word / LANES] = 4'(word);
+    end
+    return words;
   endfunction
 
   // full-adder row on whole words, {carry, sum}
@@ -485,19 +505,43 @@ module mme_newton
   end
 
   // fetch
-  always_comb begin
-    fetch_enable = (solving && cycle <= FETCH_LAST) || (torque_pass && cycle <= TORQUE_FETCH_LAST);
-    if (solving) begin
-      fetch_word = (cycle == '0 && finish) ? TORQUE_WORD : cycle[3:0];
-    end else begin
-      fetch_word = TORQUE_WORD + cycle[3:0];
+  if (LANES == LANE_SUMS) begin
+    always_comb begin
+      fetch_enable = (solving && cycle <= FETCH_LAST) || (torque_pass && cycle <= TORQUE_FETCH_LAST);
+      if (solving) begin
+        fetch_word = (cycle == '0 && finish) ? TORQUE_WORD : cycle[3:0];
+      end else begin
+        fetch_word = TORQUE_WORD + cycle[3:0];
+      end
+      if (solving && cycle == '0) begin
+        fetch_cell_d = next_d[18:16];
+        fetch_cell_q = next_q[19:16];
+      end else begin
+        fetch_cell_d = est_d[18:16];
+        fetch_cell_q = est_q[19:16];
+      end
     end
-    if (solving && cycle == '0) begin
-      fetch_cell_d = next_d[18:16];
-      fetch_cell_q = next_q[19:16];
-    end else begin
-      fetch_cell_d = est_d[18:16];
-      fetch_cell_q = est_q[19:16];
+  end else begin : g_paced_fetch
+    // With fewer lanes a word is read only in the cycle two before its first coefficient meets a lane.
+    // The other cycles leave the coefficient register as it is.
+    localparam logic [31:0] READ_CYCLES = read_cycles();
+    localparam logic [31:0][3:0] READ_WORDS = read_words();
+
+    always_comb begin
+      fetch_enable = ((solving && cycle <= FETCH_LAST) || (torque_pass && cycle <= TORQUE_FETCH_LAST))
+                  && READ_CYCLES[cycle];
+      if (solving) begin
+        fetch_word = (cycle == '0 && finish) ? TORQUE_WORD : READ_WORDS[cycle];
+      end else begin
+        fetch_word = TORQUE_WORD + READ_WORDS[cycle];
+      end
+      if (solving && cycle == '0) begin
+        fetch_cell_d = next_d[18:16];
+        fetch_cell_q = next_q[19:16];
+      end else begin
+        fetch_cell_d = est_d[18:16];
+        fetch_cell_q = est_q[19:16];
+      end
     end
   end
 

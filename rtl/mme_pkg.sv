@@ -2,6 +2,7 @@ package mme_pkg;
 
   // lanes
   parameter int LANES = 8;
+  parameter int LANE_SUMS = 8;
 
   // grid
   parameter int GRID_D = 8;
@@ -22,7 +23,12 @@ package mme_pkg;
   parameter int ACC_BITS = 40;
 
   // iteration schedule
-  parameter int ITERATION_CYCLES = 20;
+  // A pass takes its coefficients LANES at a time, so fewer lanes than sums stretch the multiply cycles
+  // and nothing else.
+  parameter int TORQUE_WORDS = 5;
+  parameter int FLUX_MAC_CYCLES = (LANE_SUMS * BASIS_TERMS + LANES - 1) / LANES;
+  parameter int TORQUE_MAC_CYCLES = (LANE_SUMS * TORQUE_WORDS + LANES - 1) / LANES;
+  parameter int ITERATION_CYCLES = FLUX_MAC_CYCLES + 9;
   parameter int MAX_ITERATIONS = 3;
 
 endpackage
