@@ -187,7 +187,7 @@ CTS_ODB ?= $(BUILD)/cts.odb
 SKEW_ODB ?= $(CTS_ODB)
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 
-.PHONY: checks check-store check-store-final check-xreset check-xreset-rtl check-scan check-skew check-power check-gating check-floorplan-final
+.PHONY: checks check-store check-store-final check-xreset check-xreset-rtl check-scan check-skew check-power check-gating check-floorplan-final check-same-synth
 
 checks: check-store check-xreset check-xreset-rtl check-gating check-scan check-skew check-power check-floorplan-final
 
@@ -235,3 +235,9 @@ check-floorplan-final: $(BUILD)/final.odb scripts/check_floorplan.py
 check-gating: checks/clock_gating.py checks/cell_models.py checks/simulate.py $(RTL_PATHS) tb/mme_engine_tb.sv
 	mkdir -p $(LOGS)
 	python3 checks/clock_gating.py --work build/checks/clock_gating | tee $(LOGS)/check_gating.log
+
+# the synthesized netlist against another one, equal up to instance names
+check-same-synth: $(BUILD)/synth.v checks/same_netlist.py checks/netlist.py
+	@test -n "$(REFERENCE_SYNTH)" || { echo "check-same-synth: set REFERENCE_SYNTH to the other netlist"; exit 1; }
+	mkdir -p $(LOGS)
+	python3 checks/same_netlist.py $(REFERENCE_SYNTH) $(BUILD)/synth.v | tee $(LOGS)/check_same_synth.log
