@@ -187,7 +187,7 @@ CTS_ODB ?= $(BUILD)/cts.odb
 SKEW_ODB ?= $(CTS_ODB)
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 
-.PHONY: checks check-store check-store-final check-xreset check-xreset-rtl check-scan check-skew check-power check-gating check-floorplan-final check-same-synth
+.PHONY: checks check-store check-store-final check-xreset check-xreset-rtl check-scan check-skew check-power check-gating check-floorplan-final bench-lanes check-same-synth
 
 checks: check-store check-xreset check-xreset-rtl check-gating check-scan check-skew check-power check-floorplan-final
 
@@ -235,6 +235,12 @@ check-floorplan-final: $(BUILD)/final.odb scripts/check_floorplan.py
 check-gating: checks/clock_gating.py checks/cell_models.py checks/simulate.py $(RTL_PATHS) tb/mme_engine_tb.sv
 	mkdir -p $(LOGS)
 	python3 checks/clock_gating.py --work build/checks/clock_gating | tee $(LOGS)/check_gating.log
+
+# the bench's runs at other lane counts, from a copy of the package (six and seven lanes are not built)
+BENCH_LANES ?= 6 7
+bench-lanes: checks/lane_bench.py checks/cell_models.py checks/simulate.py $(RTL_PATHS) tb/mme_engine_tb.sv
+	mkdir -p $(LOGS)
+	python3 checks/lane_bench.py --lanes $(BENCH_LANES) --work build/checks/lane_bench | tee $(LOGS)/bench_lanes.log
 
 # the synthesized netlist against another one, equal up to instance names
 check-same-synth: $(BUILD)/synth.v checks/same_netlist.py checks/netlist.py

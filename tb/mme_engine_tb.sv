@@ -3,7 +3,7 @@
 
 module mme_engine_tb;
 
-  localparam int LANES = 8;
+  localparam int LANES = mme_pkg::LANES;
   localparam int STEP_LIMIT = 4096;
   localparam int TABLE_WORDS = 2048;
   localparam int REG_LIMIT = 256;
@@ -11,9 +11,12 @@ module mme_engine_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int APB_TIMEOUT = 400;
 
-  // step length
-  localparam int ITERATION_CYCLES = 20;
-  localparam int STEP_OVERHEAD = 13;
+  // step length, and the bounds, which scale by 8 / LANES below eight lanes
+  localparam int ITERATION_CYCLES = LANES == 6 ? 24 : LANES == 7 ? 22 : 20;
+  localparam int STEP_OVERHEAD = LANES == 6 ? 15 : LANES == 7 ? 14 : 13;
+  localparam int STEP_BOUND = 80 * 8 / LANES;
+  localparam int ITERATION_BOUND = 20 * 8 / LANES;
+  localparam int STEP_PERIOD = STEP_BOUND;
 
   localparam int RUN_HALTED = 0;
   localparam int RUN_ACTIVE = 1;
@@ -754,7 +757,9 @@ module mme_engine_tb;
           per_iteration = (cycles - STEP_OVERHEAD + iterations - 1) / iterations;
           if (per_iteration > max_iteration_cycles) max_iteration_cycles = per_iteration;
           if (cycles != step_cycles(iterations)) fail(0, $sformatf("step %0d: %0d cycles from trigger to result_valid, expected %0d (k = %0d)", vector_index, cycles, step_cycles(iterations), iterations));
-          if (cycles > 80) fail(0, $sformatf("step %0d: %0d cycles exceeds the 80-cycle step", vector_index, cycles));
+          if (cycles > STEP_BOUND) fail(0, $sformatf("step %0d: %0d cycles exceeds the %0d-cycle step", vector_index, cycles, STEP_BOUND));
+          if (per_iteration > ITERATION_BOUND)
+            fail(0, $sformatf("step %0d: %0d cycles an iteration exceeds the %0d-cycle iteration", vector_index, per_iteration, ITERATION_BOUND));
         end
       end
     end
@@ -1476,7 +1481,7 @@ module mme_engine_tb;
       status_reader();
     join_none
     $display("FIGURE workload_start_ns %0d", $rtoi($realtime));
-    play_steps(0, step_total, 80, 20);
+    play_steps(0, step_total, STEP_PERIOD, 20);
     $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
     status_stop = 1'b1;
     pclocks(40);
@@ -1498,7 +1503,7 @@ module mme_engine_tb;
     finding_covered[6] = 1'b1;
     ready_mode = READY_HIGH;
     set_run(1'b1);
-    play_steps(0, 20, 80, 20);
+    play_steps(0, 20, STEP_PERIOD, 20);
     set_run(1'b0);
     bus_check(STATUS);
 
@@ -1514,7 +1519,7 @@ module mme_engine_tb;
       replay = step_total < 10 ? step_total : 10;
       bus_write(STEP_COUNT, 32'h0);
       set_run(1'b1);
-      play_steps(0, replay, 80, 20);
+      play_steps(0, replay, STEP_PERIOD, 20);
       set_run(1'b0);
       bus_check(STEP_COUNT);
     end else begin
@@ -1635,7 +1640,7 @@ module mme_engine_tb;
     hammer_stop = 1'b0;
     refused = 0;
     fork
-      play_steps(0, steps, 80, 20);
+      play_steps(0, steps, STEP_PERIOD, 20);
       begin
         int n;
         n = 0;
@@ -1928,7 +1933,7 @@ module mme_engine_tb;
       fork
         status_reader();
       join_none
-      play_steps(0, step_total, 80, 20);
+      play_steps(0, step_total, STEP_PERIOD, 20);
       status_stop = 1'b1;
       pclocks(30);
     end
@@ -1987,7 +1992,7 @@ module mme_engine_tb;
     measure_latency = 1'b1;
     ready_mode = READY_HIGH;
     set_run(1'b1);
-    play_steps(0, step_total, 80, 20);
+    play_steps(0, step_total, STEP_PERIOD, 20);
     set_run(1'b0);
     check_counters();
     bus_check(STATUS);
@@ -2201,7 +2206,7 @@ module mme_engine_tb;
       set_run(1'b1);
       steps_abort = 1'b0;
       fork
-        play_steps(0, 8, 80, 20);
+        play_steps(0, 8, STEP_PERIOD, 20);
         begin
           while (!(accept_count > 0 && vector_next > cut_step)) @(posedge clk);
           while (model_busy && model_cycle < cut_cycle) @(posedge clk);
@@ -2260,7 +2265,7 @@ module mme_engine_tb;
     // presetn alone mid-step: the core keeps running
     for (int round = 0; round < 4; round++) begin
       fork
-        play_steps(vector_next, 3, 80, 20);
+        play_steps(vector_next, 3, STEP_PERIOD, 20);
         begin
           clocks($urandom_range(20, 150));
           #($urandom_range(1, 11) * 1.0);
@@ -2308,7 +2313,7 @@ module mme_engine_tb;
     pclocks(6);
     apply_regs();
     set_run(1'b1);
-    play_steps(0, step_total < 10 ? step_total : 10, 80, 20);
+    play_steps(0, step_total < 10 ? step_total : 10, STEP_PERIOD, 20);
     set_run(1'b0);
     check_counters(7);
 
