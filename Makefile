@@ -45,6 +45,20 @@ $(BUILD)/synth.v: $(KIT)/macros.tcl flow/synth.tcl flow/config.tcl flow/sources.
 	yosys -q -c flow/synth.tcl -l $(LOGS)/synth.log
 	cat $(BUILD)/synth_cells.rpt
 
+# trial synthesis with LANES changed in a copy of the sources, never in the main build folder
+# (make synth-lanes SYNTH_LANES=6 BUILD=build/lanes6)
+SYNTH_LANES ?= 6
+.PHONY: synth-lanes
+synth-lanes: $(KIT)/macros.tcl flow/synth.tcl flow/config.tcl flow/sources.py flow/cell_count.py $(DESIGN_JSON) $(RTL_PATHS)
+	@test "$(BUILD)" != build/mme_engine || { echo "synth-lanes: give BUILD a folder of its own"; exit 1; }
+	rm -rf $(BUILD)/source
+	mkdir -p $(BUILD)/source $(LOGS)
+	cp --parents $(RTL) $(BUILD)/source
+	sed -i -E 's/^(\s*parameter int LANES = )[0-9]+;/\1$(SYNTH_LANES);/' $(BUILD)/source/rtl/mme_pkg.sv
+	grep -q -E '^\s*parameter int LANES = $(SYNTH_LANES);' $(BUILD)/source/rtl/mme_pkg.sv
+	SOURCE_ROOT=$(BUILD)/source yosys -q -c flow/synth.tcl -l $(LOGS)/synth.log
+	cat $(BUILD)/synth_cells.rpt
+
 # outline, macros, keep-outs and pins
 floorplan: $(BUILD)/floorplan.odb
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/floorplan.py flow/libraries.tcl flow/checks.tcl $(FLOW_SDC) scripts/check_floorplan.py
