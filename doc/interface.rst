@@ -258,6 +258,10 @@ E(20k + 14)        earliest acceptance of the next step
 A step with one iteration sets ``result_valid`` after E33, with two after
 E53 and with three after E73.
 
+These edges are those of the built design with eight lanes. A trial build
+with six or seven lanes takes 24k + 15 or 22k + 14 cycles a step (the
+specification, Lane count).
+
 
 Run and halt
 ------------
@@ -476,10 +480,10 @@ and like a parameter write it is refused while running.
      - iterations of the last completed step, 1 to 3
    * - [10:4]
      - last_step_cycles
-     - cycles of the last completed step, 20k + 13
+     - cycles of the last completed step, 20k + 13 with eight lanes
    * - [15:11]
      - last_max_iteration_cycles
-     - longest iteration of the last completed step, 20
+     - longest iteration of the last completed step, 20 with eight lanes
    * - [16]
      - last_converged
      - the last completed step converged

@@ -30,7 +30,7 @@ A step runs as follows.
 3. The Newton unit holds the current estimate in grid coordinates. Its
    integer part picks the grid cell and its fraction gives the interpolation
    weights. Each iteration fetches the eleven flux words of the cell's four
-   corners, forms the harmonic sums in eight lanes, interpolates, solves the
+   corners, forms the harmonic sums in the lanes, interpolates, solves the
    2x2 Jacobian system with a table reciprocal of the determinant, and
    updates the estimate. It stops on convergence or after three iterations.
 4. A torque pass fetches the five torque words of the four corners at the
@@ -53,8 +53,9 @@ each step's iteration starts close to its answer.
      - Clarke, Park, flux integration
    * - ``mme_basis``, ``mme_sincos``, ``mme_sine_rom``
      - 6θ seed, recurrence to 30θ, cos and sin of θ
-   * - ``mme_lane_array``, ``mme_mac_lane``
-     - eight multiply-accumulate lanes with carry-save accumulators
+   * - ``mme_lane_array``, ``mme_mac_lane``, ``mme_ring_lane``
+     - multiply-accumulate lanes, eight with sums of their own or six to
+       seven on a ring of sums (section `Lane count`_)
    * - ``mme_newton``, ``mme_reciprocal``, ``mme_recip_rom``
      - interpolation, Jacobian, solve, update, clamp, convergence, torque
        interpolation
@@ -511,6 +512,8 @@ Step schedule
 Edges of ``clk`` are numbered from E0, the edge at which ``step_trigger`` is
 sampled high and the step is accepted. A step with k iterations (k = 1 to
 3) takes 20k + 13 cycles, which is 33, 53 or 73 cycles. The bound is 80.
+This section describes the built design with eight lanes. Section `Lane
+count`_ gives the schedule with six or seven.
 
 =================  ==========================================================
 Edge               Event
@@ -890,13 +893,114 @@ per macro at full load.
 Lane count
 ==========
 
-``LANES`` in ``mme_pkg`` sets the number of multiply-accumulate lanes. The
-schedule above needs eight, one for each flux axis at each of the four
-corners, so that a corner's two coefficients of a word are taken in the
-cycle after they are read. Eight is the only value that is built. With six
-or seven lanes the coefficient stream would have to be paced at ``LANES``
-coefficients a cycle and both cycle bounds would scale by 8 / ``LANES``.
-That schedule is not implemented, so elaboration stops with an error for any
-other value. The instance count at eight lanes is to be measured at the
-first synthesis, and if it misses the planned size the plan is corrected
-rather than logic added or removed.
+``LANES`` in ``mme_pkg`` sets the number of multiply-accumulate lanes. Eight
+is the built value, one lane for each flux axis at each of the four corners,
+so that a corner's two coefficients of a word are taken in the cycle after
+they are read. Six and seven lanes are implemented for trial synthesis, and
+elaboration stops for any other value. The lanes take the same coefficients
+with the same basis terms in every case, so the results are bit-exact to the
+reference model at any of the three counts. Only the schedule changes.
+
+With fewer lanes the coefficient stream is paced at ``LANES`` coefficients a
+cycle. A flux pass has 88 coefficients (eleven words of four corners and two
+halves) and a torque pass has 40, so a pass needs ceil(88 / ``LANES``) or
+ceil(40 / ``LANES``) multiply cycles. The stages after the lane sums keep
+their cycle counts and move by the extra multiply cycles. Below eight lanes
+both cycle bounds scale by 8 / ``LANES``, rounded down, and the bench spaces
+its steps by the step bound.
+
+======  ================  =========  ==================  ============  ==========  ===============
+Lanes   Multiply cycles   Iteration  Step, k iterations  Longest step  Step bound  Iteration bound
+        (flux, torque)
+======  ================  =========  ==================  ============  ==========  ===============
+8       11, 5             20         20k + 13            73            80          20
+7       13, 6             22         22k + 14            80            91          22
+6       15, 7             24         24k + 15            87            106         26
+======  ================  =========  ==================  ============  ==========  ===============
+
+The iteration and step lengths are also what ``STATUS`` reports, and the
+edges of the step schedule move with them. With seven lanes, for example,
+the result register loads at E(22k + 14).
+
+Paced schedule
+--------------
+
+Word w of a pass is addressed in cycle floor(8w / ``LANES``) and reaches the
+corner registers at the end of the next cycle, as with eight lanes. Cycles
+in which no new word is needed read nothing and leave the corner registers
+as they are. Multiply cycle t (cycle c_{t+2}) takes the stream's
+coefficients ``LANES`` x t to ``LANES`` x t + ``LANES`` - 1, counted by
+word, then corner, then half. When these straddle two words, the lanes take
+the older word from a copy that the lane array makes at the edge that loads
+the newer one.
+
+=============================================  ===================  ===================
+Work                                           6 lanes              7 lanes
+=============================================  ===================  ===================
+flux words 0 to 10 addressed                   c0 to c2, c4 to c6,  c0 to c6, c8 to c11
+                                               c8 to c10, c12, c13
+lanes multiply and accumulate                  c2 to c16            c2 to c14
+lane sums resolved, corner values              c17                  c15
+interpolation, Jacobian and residual           c18, c19             c16, c17
+determinant and adjugate times residual        c20, c21             c18, c19
+reciprocal and normalized numerators           c22                  c20
+correction and tolerance test                  c23                  c21
+=============================================  ===================  ===================
+
+The torque pass follows the same rule.
+
+=============================================  ===================  ===================
+Work                                           6 lanes              7 lanes
+=============================================  ===================  ===================
+words 11 to 15 addressed                       c0 to c2, c4, c5     c0 to c4
+lanes accumulate                               c2 to c8             c2 to c7
+low and high lane sums of each corner added    c9                   c8
+torque interpolation, registered at the end    c10, c11             c9, c10
+result register loads                          E(24k + 15)          E(22k + 14)
+=============================================  ===================  ===================
+
+The output stage keeps its own sequence from the start of the torque pass,
+so the last phase current is registered at E(kN + 12) for an iteration of N
+cycles and waits in its register for the torque.
+
+The eight sums sit on a ring of eight 40-bit registers. In every multiply
+cycle lane j adds its product to ring position j and writes the result to
+position j + 8 - ``LANES``, while positions ``LANES`` to 7 move down by
+``LANES``. The ring turns by as many positions as the stream advances, so
+each lane finds the sum that its coefficient belongs to. A sum starts from
+zero with its word 0 coefficient. In the last multiply cycle of a pass the
+lanes past the last coefficient add zero. After a pass of m multiply cycles
+sum s is at position (s - ``LANES`` x m) mod 8, which is the same for both
+passes with six lanes. With seven lanes it differs, and the lane array
+selects the position by the pass type.
+
+A paced lane takes its basis term as Booth digits that are encoded a cycle
+ahead, and the coefficient is the multiplicand. The coefficient comes
+through an AND-OR select over the word offsets at which a multiply cycle
+can start (four with six lanes, eight with seven), driven by one-hot flops.
+With seven lanes, lanes 3 to 6 meet word 3 in the fourth multiply cycle, as
+the lanes of the eight-lane array do, and take ``b[3]`` straight from the
+basis generator in the first iteration.
+
+The timing of six and seven lanes has not been analysed. The coefficient
+select lengthens the multiply cycle, and with seven lanes the pass select of
+the lane sums lengthens the corner value cycle, which holds the worst placed
+paths of the eight-lane design.
+
+The instance count at eight lanes is to be measured at the first synthesis,
+and if it misses the planned size the plan is corrected rather than logic
+added or removed. Trial synthesis of the three counts (the flow's synthesis
+at ss, before placement) gives these cells.
+
+======  ==================  ==========  =============
+Lanes   Lanes (cells)       Lane array  Whole design
+======  ==================  ==========  =============
+8       8 x 3,021 = 24,168  1,198       94,105
+7       7 x 3,073 = 21,511  6,419       96,464
+6       6 x 3,073 = 18,438  4,240       91,440
+======  ==================  ==========  =============
+
+A paced lane is about as large as an eight-lane lane without its sum
+register, while the ring, the word copy, the term digits and the coefficient
+selects move into the lane array. Six lanes therefore save 2.8% of the
+cells, and seven lanes cost 2.5% more than eight.

@@ -1,8 +1,8 @@
 // Step sequencer on the free clock branch, with the stream holding registers and the result register.
 // A trigger is accepted while running and idle, unless the run request has just been cleared, and the step
-// then stays in progress until the output stage loads its result, 20k + 13 edges later. Run and halt change
-// only between steps. The enables of the two gated branches, the step cycle count and the counter events
-// are formed here.
+// then stays in progress until the output stage loads its result, 20k + 13 edges later with eight lanes.
+// Run and halt change only between steps. The enables of the two gated branches, the step cycle count and
+// the counter events are formed here.
 module mme_control (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,7 +1,8 @@
-// Newton solve for the current estimate, and the torque pass at the final estimate. Every iteration takes
-// 20 cycles: the estimate addresses the cell's four corners, the lanes form the corner flux sums, and
-// the back end interpolates, solves the 2x2 system with a table reciprocal of the determinant and adds
-// the clamped correction in the next iteration's first cycle, where it drives the new cell's address.
+// Newton solve for the current estimate, and the torque pass at the final estimate. An iteration takes
+// 20 cycles with eight lanes, or 22 and 24 with seven and six. The estimate addresses the cell's four
+// corners, the lanes form the corner flux sums, and the back end interpolates, solves the 2x2 system
+// with a table reciprocal of the determinant and adds the clamped correction in the next iteration's
+// first cycle, where it drives the new cell's address.
 // Products are Booth-encoded (radix 4) rows summed in one tree with their addends, and the large ones
 // are split by digit over two cycles. The correction cycle already adds the estimate and tests the
 // tolerance, so the update cycle only clamps.

@@ -59,9 +59,11 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
   fail on route-3.
 - The cell count is 2.5 times the planned 37,000 with the lane count already at its maximum of 8, so
   the planned size is corrected rather than cut. Per-unit figures are in `runs/place-4.rst` and the
-  synthesis report.
-- LANES is a package parameter, but only 8 is built: 6 and 7 stop elaboration, because their paced
-  coefficient stream is not implemented.
+  synthesis report. Fewer lanes do not close the gap: trial synthesis gives 91,440 cells with 6
+  lanes and 96,464 with 7 (specification, Lane count).
+- LANES = 6 and 7 pace the coefficient stream over the fewer lanes and pass the bench's nine runs
+  (`make bench-lanes`), but only 8 goes through the flow, and the timing of 6 and 7 has not been
+  analysed.
 - Mutant survivors that no port can show: `prdata` outside the completion cycle (the interface leaves
   it free), the store clock-gate enable held at 1 (caught by `make check-gating` instead), the torque
   saturation compare at values the datapath cannot reach, and the enables of two kept register copies
@@ -100,6 +102,9 @@ under `build/kit/`.
 | `make signoff` | everything through the GDS, then the whole `signoff run signoff/mme_engine.toml --record` and `make checks` (outside CI, several hours) |
 | `make handoff` | abstract LEF, a Liberty model at each corner, netlist, GDS and SDCs for chip integration, with a manifest |
 | `make checks` | the own checks on the final netlist and database |
+| `make bench-lanes [BENCH_LANES="6 7 8"]` | the bench's nine runs at other lane counts, with `LANES` changed in a copy of the package |
+| `make synth-lanes SYNTH_LANES=6 BUILD=build/lanes6` | trial synthesis at another lane count in a folder of its own |
+| `make check-same-synth REFERENCE_SYNTH=NETLIST` | the synthesized netlist against another one, equal up to instance names |
 | `python3 model/gen_vectors.py`, `python3 tb/gen_solver_cases.py` | regenerate `tests/cases/` and `tb/cases/` |
 
 `build/` is a scratch folder. Every result in it is rebuilt from the committed files.
