@@ -250,7 +250,7 @@ check-gating: checks/clock_gating.py checks/cell_models.py checks/simulate.py $(
 	mkdir -p $(LOGS)
 	python3 checks/clock_gating.py --work build/checks/clock_gating | tee $(LOGS)/check_gating.log
 
-# the bench's runs at other lane counts, from a copy of the package (six and seven lanes are not built)
+# the bench's runs at other lane counts, from a copy of the package (the flow builds eight lanes only)
 BENCH_LANES ?= 6 7
 bench-lanes: checks/lane_bench.py checks/cell_models.py checks/simulate.py $(RTL_PATHS) tb/mme_engine_tb.sv
 	mkdir -p $(LOGS)
