@@ -45,6 +45,20 @@ $(BUILD)/synth.v: $(KIT)/macros.tcl flow/synth.tcl flow/config.tcl flow/sources.
 	yosys -q -c flow/synth.tcl -l $(LOGS)/synth.log
 	cat $(BUILD)/synth_cells.rpt
 
+# trial synthesis with LANES changed in a copy of the sources, never in the main build folder
+# (make synth-lanes SYNTH_LANES=6 BUILD=build/lanes6)
+SYNTH_LANES ?= 6
+.PHONY: synth-lanes
+synth-lanes: $(KIT)/macros.tcl flow/synth.tcl flow/config.tcl flow/sources.py flow/cell_count.py $(DESIGN_JSON) $(RTL_PATHS)
+	@test "$(BUILD)" != build/mme_engine || { echo "synth-lanes: give BUILD a folder of its own"; exit 1; }
+	rm -rf $(BUILD)/source
+	mkdir -p $(BUILD)/source $(LOGS)
+	cp --parents $(RTL) $(BUILD)/source
+	sed -i -E 's/^(\s*parameter int LANES = )[0-9]+;/\1$(SYNTH_LANES);/' $(BUILD)/source/rtl/mme_pkg.sv
+	grep -q -E '^\s*parameter int LANES = $(SYNTH_LANES);' $(BUILD)/source/rtl/mme_pkg.sv
+	SOURCE_ROOT=$(BUILD)/source yosys -q -c flow/synth.tcl -l $(LOGS)/synth.log
+	cat $(BUILD)/synth_cells.rpt
+
 # outline, macros, keep-outs and pins
 floorplan: $(BUILD)/floorplan.odb
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/floorplan.py flow/libraries.tcl flow/checks.tcl $(FLOW_SDC) scripts/check_floorplan.py
@@ -187,7 +201,7 @@ CTS_ODB ?= $(BUILD)/cts.odb
 SKEW_ODB ?= $(CTS_ODB)
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 
-.PHONY: checks check-store check-store-final check-xreset check-xreset-rtl check-scan check-skew check-power check-gating check-floorplan-final
+.PHONY: checks check-store check-store-final check-xreset check-xreset-rtl check-scan check-skew check-power check-gating check-floorplan-final bench-lanes check-same-synth
 
 checks: check-store check-xreset check-xreset-rtl check-gating check-scan check-skew check-power check-floorplan-final
 
@@ -235,3 +249,15 @@ check-floorplan-final: $(BUILD)/final.odb scripts/check_floorplan.py
 check-gating: checks/clock_gating.py checks/cell_models.py checks/simulate.py $(RTL_PATHS) tb/mme_engine_tb.sv
 	mkdir -p $(LOGS)
 	python3 checks/clock_gating.py --work build/checks/clock_gating | tee $(LOGS)/check_gating.log
+
+# the bench's runs at other lane counts, from a copy of the package (the flow builds eight lanes only)
+BENCH_LANES ?= 6 7
+bench-lanes: checks/lane_bench.py checks/cell_models.py checks/simulate.py $(RTL_PATHS) tb/mme_engine_tb.sv
+	mkdir -p $(LOGS)
+	python3 checks/lane_bench.py --lanes $(BENCH_LANES) --work build/checks/lane_bench | tee $(LOGS)/bench_lanes.log
+
+# the synthesized netlist against another one, equal up to instance names
+check-same-synth: $(BUILD)/synth.v checks/same_netlist.py checks/netlist.py
+	@test -n "$(REFERENCE_SYNTH)" || { echo "check-same-synth: set REFERENCE_SYNTH to the other netlist"; exit 1; }
+	mkdir -p $(LOGS)
+	python3 checks/same_netlist.py $(REFERENCE_SYNTH) $(BUILD)/synth.v | tee $(LOGS)/check_same_synth.log
