@@ -29,7 +29,7 @@ define check_log
 	! grep -E '\[(ERROR|WARNING STA-[0-9]+)\].*(not found|no valid objects)|\[ERROR ' $(1)
 endef
 
-.PHONY: all kit synth floorplan scan pdn place stitch cts route eco antenna final gds image final-image signoff ci clean
+.PHONY: all kit synth floorplan scan pdn place stitch cts route eco final gds image final-image signoff ci clean
 
 all: place
 
@@ -124,15 +124,9 @@ $(BUILD)/route_eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/clock_balance.tcl f
 	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 	$(call check_log,$(LOGS)/eco.log)
 
-# antenna diodes on the ECO's routed database, then the router again
-antenna: $(BUILD)/route_antenna.odb
-$(BUILD)/route_antenna.odb: $(BUILD)/route_eco.odb flow/antenna.tcl flow/route_wires.tcl
-	$(OPENROAD) -log $(LOGS)/antenna.log flow/antenna.tcl
-	$(call check_log,$(LOGS)/antenna.log)
-
-# fill, netlist, DEF and extracted parasitics, from the routed database after the ECO and the
-# antenna repair (FINAL_SOURCE=route or route_eco reads an earlier stage)
-export FINAL_SOURCE ?= route_antenna
+# fill, netlist, DEF and extracted parasitics, from the ECO's routed database (FINAL_SOURCE=route
+# reads the first routing instead)
+export FINAL_SOURCE ?= route_eco
 final: $(BUILD)/final.odb
 $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.def $(BUILD)/final.spef &: $(BUILD)/$(FINAL_SOURCE).odb flow/finish.tcl $(FLOW_SDC)
 	$(OPENROAD) -log $(LOGS)/final.log flow/finish.tcl

@@ -118,3 +118,5 @@ set eco_clock_window 0.50
 # more than 300 um from the driver.
 set eco_clock_group 200.0
 set eco_clock_distance 300.0
+# every net routed again from its guides after the repair
+set eco_reroute_all 1

@@ -233,6 +233,30 @@ dict for {name net} $rerouted {
 utl::info FLW 63 "[dict size $rerouted] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
+# The detailed router starts from the guides alone. Run on the routed wires after the repair, in run
+# route-5, its first iteration reached 287,613 violations at 80% of the die.
+if {$eco_reroute_all} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  utl::info FLW 58 "$cleared nets lose their wires and are routed again from their guides"
+
+  # With no drawn wires left, the antenna repair reads the guides, and its diodes are in place before
+  # the router runs. Every other cell is held while the diodes are legalised.
+  if {[catch {
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  } message]} {
+    utl::warn FLW 57 "antenna repair on the guides failed, no diodes added: $message"
+  }
+  check_placement -verbose
+}
+
 # reroute
 # No antenna repair follows in this session, for the reason given in the detailed-route stage.
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1

@@ -8,8 +8,8 @@ set reports $build/reports
 file mkdir $reports
 
 source flow/libraries.tcl
-# The routed database after the ECO and the antenna repair, or an earlier stage by FINAL_SOURCE.
-set source route_antenna
+# The ECO's routed database, or the first routing by FINAL_SOURCE.
+set source route_eco
 if {[info exists ::env(FINAL_SOURCE)]} { set source $::env(FINAL_SOURCE) }
 read_db $build/$source.odb
 set ::clock_tree_built 1

@@ -2,7 +2,8 @@
 
 # The router reads a path that ends on an extended point after a turn as one diagonal segment and
 # stops with DRT-1010 (60 nets in run route-4's ECO, none of them changed). Such nets lose their
-# wires before the router runs again, and their global-route guides are kept.
+# wires before the router runs again, and their global-route guides are kept. The ECO needs this
+# only when it keeps the other nets' wires.
 proc extended_point_nets {} {
   set nets {}
   set decoder [odb::dbWireDecoder]
