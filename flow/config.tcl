@@ -120,3 +120,7 @@ set eco_clock_group 200.0
 set eco_clock_distance 300.0
 # every net routed again from its guides after the repair
 set eco_reroute_all 1
+# Antenna diodes on the guides before that routing. On route-5 the repair found 1,050 nets on the
+# guides and inserted 2,527 diodes, and the legalisation that followed left the global router
+# rerouting for more than 17 minutes in its first of five rounds, so it is off for now.
+set eco_antenna_repair 0

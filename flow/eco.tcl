@@ -249,12 +249,14 @@ if {$eco_reroute_all} {
 
   # With no drawn wires left, the antenna repair reads the guides, and its diodes are in place before
   # the router runs. Every other cell is held while the diodes are legalised.
-  if {[catch {
-    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-  } message]} {
-    utl::warn FLW 57 "antenna repair on the guides failed, no diodes added: $message"
+  if {$eco_antenna_repair} {
+    if {[catch {
+      repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    } message]} {
+      utl::warn FLW 57 "antenna repair on the guides failed, no diodes added: $message"
+    }
+    check_placement -verbose
   }
-  check_placement -verbose
 }
 
 # reroute
