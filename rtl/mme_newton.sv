@@ -162,13 +162,16 @@ module mme_newton
     return cycles;
   endfunction
 
-  function automatic logic [31:0][3:0] read_words();
-    logic [31:0][3:0] words;
-    words = '0;
+  // Icarus takes no packed-array parameter, so the word of a read cycle is found by a loop.
+  function automatic logic [3:0] read_word(input logic [4:0] at);
+    logic [3:0] word_read;
+    word_read = '0;
     for (int word = 0; word < BASIS_TERMS; word++) begin
-      words[LANE_SUMS * word / LANES] = 4'(word);
+      if (LANE_SUMS * word / LANES == int'(at)) begin
+        word_read = 4'(word);
+      end
     end
-    return words;
+    return word_read;
   endfunction
 
   // full-adder row on whole words, {carry, sum}
@@ -526,15 +529,14 @@ module mme_newton
     // With fewer lanes a word is read only in the cycle two before its first coefficient meets a lane.
     // The other cycles leave the coefficient register as it is.
     localparam logic [31:0] READ_CYCLES = read_cycles();
-    localparam logic [31:0][3:0] READ_WORDS = read_words();
 
     always_comb begin
       fetch_enable = ((solving && cycle <= FETCH_LAST) || (torque_pass && cycle <= TORQUE_FETCH_LAST))
                   && READ_CYCLES[cycle];
       if (solving) begin
-        fetch_word = (cycle == '0 && finish) ? TORQUE_WORD : READ_WORDS[cycle];
+        fetch_word = (cycle == '0 && finish) ? TORQUE_WORD : read_word(cycle);
       end else begin
-        fetch_word = TORQUE_WORD + READ_WORDS[cycle];
+        fetch_word = TORQUE_WORD + read_word(cycle);
       end
       if (solving && cycle == '0) begin
         fetch_cell_d = next_d[18:16];
