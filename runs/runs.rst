@@ -109,3 +109,23 @@ global routing, and the DRC count that of detailed routing.
      - 0
      - 94,105
      - route-3.rst
+   * - route-4
+     - 32ef791 RTL, flow of 15b0b39 with the tree builder's chains kept
+     - detailed route; ECO stopped twice (DRT-1010)
+     - -3.63 (extracted); -0.058 after the tree
+     - -589 (extracted)
+     - -0.416 / -0.149 (extracted)
+     - 239
+     - 0
+     - 94,105
+     - route-4.rst
+   * - route-5
+     - 32ef791 RTL, tree of 7328057, 6 threads
+     - GDS without the ECO, whole sign-off (OPEN)
+     - -2.13 (signoff); -0.110 after the tree
+     - -392 (signoff)
+     - -0.658 (signoff, ss)
+     - 247
+     - 0
+     - 94,105
+     - route-5.rst

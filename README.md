@@ -98,7 +98,7 @@ under `build/kit/`.
 |---|---|
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutants checks, the clock gating check, the model's tests, the flow through placement, the early sign-off check and the floorplan check (a floorplan miss listed in `signoff/pending` as `floorplan_NAME` is printed as OPEN and does not fail the run) |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/mme_engine/` |
-| `make gds` | the rest of the flow: scan stitching, clock tree and repair, global and detailed routing, fill, netlist, SPEF and GDS (`make eco` and `FINAL_SOURCE=route_eco` add the ECO stage) |
+| `make gds` | the rest of the flow: scan stitching, clock tree and repair, global and detailed routing, the ECO stage on the extracted routing (clock sizing, splitting and balance, slew, setup and hold repair, routing again from the guides), fill, netlist, SPEF and GDS (`FINAL_SOURCE=route` skips the ECO) |
 | `make signoff` | everything through the GDS, then the whole `signoff run signoff/mme_engine.toml --record` and `make checks` (outside CI, several hours) |
 | `make handoff` | abstract LEF, a Liberty model at each corner, netlist, GDS and SDCs for chip integration, with a manifest |
 | `make checks` | the own checks on the final netlist and database |
