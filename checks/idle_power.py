@@ -238,7 +238,10 @@ def main():
                           + "".join(f'tracing_off -file "{path}"\n' for path in (models, sram))
                           + 'tracing_off -scope "power_window" -levels 1\n'
                           + 'tracing_off -scope "power_window.bench" -levels 1\n')
-        gate_binary = verilator(bench_files + [here / "power_window.sv", netlist_path, models, sram], "power_window",
+        # The bench reads the lane count from the RTL package, so the package files go in too.
+        packages = [path for path in rtl_files if re.search(r"^\s*package\s+\w+", Path(path).read_text(), re.M)]
+        gate_binary = verilator(packages + bench_files + [here / "power_window.sv", netlist_path, models, sram],
+                                "power_window",
                                 work / "gate_obj", work / "gate_build.log", arguments.timeout, arguments.jobs,
                                 trace=True, config=config)
         activities = {}
