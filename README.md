@@ -7,14 +7,17 @@ Newton iteration on harmonic flux maps held in SRAM, and returns the three phase
 torque. It is one flat block on sky130hd at 80 MHz, with eight 256x32 SRAM macros in two columns and
 the logic in the strip between them.
 
-![routed layout of run route-3: two columns of four SRAM macros, logic in the centre strip](runs/route-3.png)
+![routed layout of run route-5: two columns of four SRAM macros, logic in the centre strip](runs/route-5.png)
 
 **Status: not signed off.** RTL, testbench, constraints and the own flow from synthesis to GDS are in.
-Run route-1 was the first layout streamed and judged by a whole sign-off run (SIGNOFF FAIL, 21 checks
-pass). Run route-3, on a core widened to 46% utilization, is the first whose detailed routing
-converged to no violations; its GDS passes sign-off's routing and lvs checks with one DRC finding
-(npc.2), and misses timing, slew and antennas, which wait for the ECO stage. **RTL freeze is declared at 32ef791**, whose netlist passes sign-off's rtl check; later RTL changes need a reason from
-a report, a review or a failing test. Open items are listed below and in `signoff/pending`.
+Run route-5, with the tree builder's latency chains rebuilt from delay cells, routed clean and its
+GDS went through a whole sign-off run (SIGNOFF OPEN, 24 checks pass, every miss listed): setup,
+hold, slew, clock slew and port skew, antennas and one DRC finding (npc.2) are open. The ECO stage
+that repairs them on the extracted routing now routes every net again from its guides, after two
+attempts that kept the routed wires broke the routing. **RTL freeze is declared at 32ef791.** One
+RTL change has landed since, for a stated requirement: LANES = 6 and 7 are built (paced
+coefficient stream), and the eight-lane netlist is the same cell for cell. Open items are listed
+below and in `signoff/pending`.
 
 ## Targets against measured results
 
@@ -23,40 +26,40 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
 
 | target (the specification's limit) | measured | source | status |
 |---|---|---|---|
-| core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | -0.058 ns (TNS -0.22 ns) after the tree and repair with placement parasitics; routed, without the ECO, sign-off reads -4.77 ns (TNS -771 ns) on long detoured nets; the ECO's repair took route-1's layout from -1.52 to -0.317 ns before rerouting | runs route-3, route-1 | open |
-| hold at ss and ff, 50 ps uncertainty | +0.150 / +0.024 ns after the tree; routed, sign-off reads -0.518 ns at ss on 28 scan-input endpoints | run route-3 | open |
+| core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | -0.110 ns (TNS -0.50 ns) after the tree and repair with placement parasitics; routed, without the ECO, sign-off reads -2.13 ns (TNS -392 ns, 602 endpoints); the ECO's repair reached -0.456 ns on route-5's extraction before rerouting | run route-5 | open |
+| hold at ss and ff, 50 ps uncertainty | +0.190 / +0.034 ns after the tree; routed, sign-off reads -0.658 ns at ss on 49 scan-input endpoints and -0.083 ns of removal on 27 | run route-5 | open |
 | APB 40 MHz asynchronous, scan shift 20 MHz | constrained in the func, shift and capture SDCs; `signoff --early` on route-3's placement passes sdc 30/30, constrained 26/26, exceptions 3/3 | commit 3dbdb3f | met in constraints and crossings (sign-off passes constrained, exceptions, sdc and crossings on route-3) |
-| full scan, nine chains, none on two clocks or ending on a synchroniser | 8 clk chains of 468 or 469 flops and a pclk chain of 88; shift simulation passes on route-1's routed netlist | run route-1, `make check-scan` | met on route-1 |
+| full scan, nine chains, none on two clocks or ending on a synchroniser | 8 clk chains of 468 or 469 flops and a pclk chain of 88; shift simulation passes on route-5's routed netlist | run route-5, `make check-scan` | met on route-5 |
 | clock gating | 2 root gates and the leaf gates from synthesis; the gated branches stay quiet outside steps and table accesses (`make check-gating`) | commit 0ee8dda | met |
-| Newton iteration within 20 cycles | 20 | bench, commit 32ef791 | met |
-| step within 80 cycles | 73 (three iterations) | bench, commit 32ef791 | met |
+| Newton iteration within 20 cycles | 20 (24 and 22 with six and seven lanes, within their scaled bounds) | bench, commits 32ef791 and 60fee17 | met |
+| step within 80 cycles | 73 (three iterations; 87 and 80 with six and seven lanes) | bench, commits 32ef791 and 60fee17 | met |
 | outputs bit-exact to the reference model | 400-step workload, 20 vector cases and 5 solver cases bit-exact | bench, commit 32ef791 | met |
 | coverage 90% of lines and branches | 99.8% of lines, 99.1% of branches | signoff coverage in CI | met |
-| idle power at most 15% of full load | 21.5% on route-1's routed netlist and SPEF (3.35 mW halted, 15.59 mW at full load) | run route-1, `make check-power` | open |
-| core-domain skew within 0.6 ns, SRAM clk0 pins included | spread 0.418 ns after the balance of route-3 (placement parasitics); routed, sign-off reads port register skew of 0.827 ns and clock-pin slew of 498 ps at tt | run route-3 | open |
+| idle power at most 15% of full load | 17.4% on route-5's routed netlist and SPEF (2.60 mW halted, 14.94 mW at full load); route-1 read 21.5% | run route-5, `make check-power` | open |
+| core-domain skew within 0.6 ns, SRAM clk0 pins included | spread 0.399 ns after the balance of route-5 (placement parasitics); routed, the own check reads 1.371 ns at ss, and sign-off reads port register skew of 0.817 ns and clock-pin slew of 427 ps at tt | run route-5 | open |
 | aspect ratio 1.0 to 1.3 at 46% utilization | core 1,643.12 x 1,816.96 um, aspect 1.106, utilization 43.8% and strip density 50.6% at placement (46% with the routed cell area of route-1) | run route-3 placement | met |
 | pin sides (streams west, results east, APB and trigger south, test north) | 266 signal pins on their planned edges | run route-3 placement | met |
-| signals on met1 to met4, grid on met4 and met5 | detailed routing on met1 to met4 with no violations; sign-off routing and lvs pass; 694 nets over the antenna ratio | run route-3 | open (antennas) |
+| signals on met1 to met4, grid on met4 and met5 | detailed routing on met1 to met4 with no violations; sign-off routing and lvs pass; 688 nets over the antenna ratio | run route-5 | open (antennas) |
 | static IR drop 3% per rail at 8 mW per macro | 0.11% (1.7 mV) | run route-1 sign-off | met on route-1 |
 | store of 2,048 words, no 512x32 macro | 8 x 256x32, 2,048 words | checks/store_check.py on the synthesized netlist | met |
 | planned size about 37,000 instances (sign-off allows 1.5 x 74,000 synthesized) | 94,105 cells after synthesis with LANES = 8 | commit 32ef791 | over the plan, within sign-off's bar |
 
 ## Open items
 
-- Run route-3 routed clean (no violations in 17 iterations) and passes sign-off's routing and lvs
-  checks. An antenna repair on the routed wires in the same session broke a first copy of that
-  routing, so the flow now leaves antennas unrepaired (694 nets). See `runs/route-3.rst`.
-- Setup at ss: after the tree the design is within 0.06 ns, but long detours at global routing
-  leave weak drivers on long nets, and the routed layout reads -4.77 ns with 3,275 slew misses. The ECO stage (`flow/eco.tcl`: slew, setup and hold repair on
-  extracted parasitics, then rerouting) repaired route-1's layout from -1.52 to -0.317 ns; its
-  rerouting has not been run yet.
-- Idle power is 21.5% against 15%. A third of the halted power is in the tree builder's latency
-  chains of clkbuf_16 on the free branches. Rebuilding them with slow delay cells cut 78 such
-  buffers to 17 delay cells on route-2's tree with the latest sink 0.04 ns later; that step is on
-  branch `clock-chains` and not yet in a routed run. The stream inputs' buffers toggle with the
-  bench's random data while valid is low and take another 1 mW.
-- Clock-pin slew (498 ps at tt against 150 ps) and port register skew (0.827 ns against 0.5 ns)
-  fail on route-3.
+- Setup, hold and slew after routing: route-5 reads -2.13 ns at ss with 3,339 slew misses, on long
+  detoured nets with weak drivers. The ECO stage (`flow/eco.tcl`) repairs them on the extracted
+  routing. Kept routed wires broke its rerouting twice (DRT-1010 in route-4, 386,136 violations
+  in route-5), so it now routes every net again from its guides. See `runs/route-5.rst`.
+- Clock slew and port skew come from long routed clock wires. The ECO sizes up clock drivers,
+  splits slow clock nets by location and balances the leaves again on the extracted wires.
+- Antennas (688 nets) are not repaired. Repair on the routed wires broke the routing (route-3), and
+  repair on the guides left the global router rerouting for more than 17 minutes in its first of
+  five rounds (route-5's ECO), so `eco_antenna_repair` is off.
+- One npc.2 finding of the DRC deck, between an `o21ai_1` and an `and2_0` that abut in one row.
+- Idle power is 17.4% against 15%. The stream inputs' buffers toggle with the bench's random data
+  while valid is low, and the balance's delay cells on the free leaves toggle while halted.
+- The reset check on RTL cannot run in Icarus 13 (an assignment to an array slice in
+  `mme_newton.sv`); the netlist run passes.
 - The cell count is 2.5 times the planned 37,000 with the lane count already at its maximum of 8, so
   the planned size is corrected rather than cut. Per-unit figures are in `runs/place-4.rst` and the
   synthesis report. Fewer lanes do not close the gap: trial synthesis gives 91,440 cells with 6
