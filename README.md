@@ -14,9 +14,12 @@ Run route-5, with the tree builder's latency chains rebuilt from delay cells, ro
 GDS went through a whole sign-off run (SIGNOFF OPEN, 24 checks pass, every miss listed): setup,
 hold, slew, clock slew and port skew, antennas and one DRC finding (npc.2) are open. The ECO stage
 that repairs them on the extracted routing now routes every net again from its guides, after two
-attempts that kept the routed wires broke the routing. **RTL freeze is declared at 32ef791.** One
-RTL change has landed since, for a stated requirement: LANES = 6 and 7 are built (paced
-coefficient stream), and the eight-lane netlist is the same cell for cell. Open items are listed
+attempts that kept the routed wires broke the routing. **RTL freeze is declared at 1e5a7c0.** It
+differs from the first freeze (32ef791) only by the six- and seven-lane branches, which the
+requirements allow and which had stopped elaboration before. The eight-lane netlist is the same
+cell for cell (`make check-same-synth`), so layouts built from 32ef791 stand; route-5's sign-off
+ran with the RTL of 68a9ea6, which differs from 1e5a7c0 only inside the seven- and six-lane fetch.
+Later RTL changes need a reason from a report, a review or a failing test. Open items are listed
 below and in `signoff/pending`.
 
 ## Targets against measured results
