@@ -34,8 +34,8 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
 | APB 40 MHz asynchronous, scan shift 20 MHz | constrained in the func, shift and capture SDCs; `signoff --early` on route-3's placement passes sdc 30/30, constrained 26/26, exceptions 3/3 | commit 3dbdb3f | met in constraints and crossings (sign-off passes constrained, exceptions, sdc and crossings on route-3) |
 | full scan, nine chains, none on two clocks or ending on a synchroniser | 8 clk chains of 468 or 469 flops and a pclk chain of 88; shift simulation passes on route-5's routed netlist | run route-5, `make check-scan` | met on route-5 |
 | clock gating | 2 root gates and the leaf gates from synthesis; the gated branches stay quiet outside steps and table accesses (`make check-gating`) | commit 0ee8dda | met |
-| Newton iteration within 20 cycles | 20 (24 and 22 with six and seven lanes, within their scaled bounds) | bench, commits 32ef791 and 60fee17 | met |
-| step within 80 cycles | 73 (three iterations; 87 and 80 with six and seven lanes) | bench, commits 32ef791 and 60fee17 | met |
+| Newton iteration within 20 cycles | 20 (24 and 22 with six and seven lanes, within their scaled bounds) | bench, commits 32ef791 and 1e5a7c0 (`make bench-lanes`) | met |
+| step within 80 cycles | 73 (three iterations; 87 and 80 with six and seven lanes) | bench, commits 32ef791 and 1e5a7c0 (`make bench-lanes`) | met |
 | outputs bit-exact to the reference model | 400-step workload, 20 vector cases and 5 solver cases bit-exact | bench, commit 32ef791 | met |
 | coverage 90% of lines and branches | 99.8% of lines, 99.1% of branches | signoff coverage in CI | met |
 | idle power at most 15% of full load | 17.4% on route-5's routed netlist and SPEF (2.60 mW halted, 14.94 mW at full load); route-1 read 21.5% | run route-5, `make check-power` | open |
