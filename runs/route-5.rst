@@ -125,3 +125,12 @@ A second attempt placed antenna diodes on the guides first. The repair found 1,0
 ratio there (688 on the drawn wires), added 326 jumpers and 2,527 diodes, and the global router's
 reroute after the legalisation had not ended 17 minutes later, in the first of five rounds. It was
 stopped as well, and the antenna repair is off (cdf1ac8).
+
+The third attempt, with the antenna repair off, reached the same repaired figures, removed the
+wires of all 76,953 remaining signal nets after the incremental global route and started the router
+from the guides at 7 threads. Its iterations ended at 108,419, 75,185 and 69,919 violations, against
+52,120, 27,048 and 25,281 in route-5's first routing. The repair's 1,090 new cells and 3,014 resized
+ones appear to make the strip much harder to route, which the ECO's congestion report has not yet
+been read to confirm. That router was
+still running when this record was written, so no layout with the ECO has been streamed or judged,
+and every figure above for the routed layout is from the layout without it.
