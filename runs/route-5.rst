@@ -130,7 +130,7 @@ The third attempt, with the antenna repair off, reached the same repaired figure
 wires of all 76,953 remaining signal nets after the incremental global route and started the router
 from the guides at 7 threads. Its iterations ended at 108,419, 75,185 and 69,919 violations, against
 52,120, 27,048 and 25,281 in route-5's first routing. The repair's 1,090 new cells and 3,014 resized
-ones appear to make the strip much harder to route, which the ECO's congestion report has not yet
-been read to confirm. That router was
+ones appear to make the strip much harder to route. The incremental global route wrote no congestion
+report, so that is not confirmed. That router was
 still running when this record was written, so no layout with the ECO has been streamed or judged,
 and every figure above for the routed layout is from the layout without it.
