@@ -128,8 +128,9 @@ stopped as well, and the antenna repair is off (cdf1ac8).
 
 The third attempt, with the antenna repair off, reached the same repaired figures, removed the
 wires of all 76,953 remaining signal nets after the incremental global route and started the router
-from the guides at 7 threads. Its iterations ended at 108,419, 75,185 and 69,919 violations, against
-52,120, 27,048 and 25,281 in route-5's first routing. The repair's 1,090 new cells and 3,014 resized
+from the guides at 7 threads. Its first five iterations ended at 108,419, 75,185, 69,919, 31,864
+and 17,559 violations (about 100 minutes), against 52,120, 27,048, 25,281, 7,398 and 1,764 in
+route-5's first routing. The repair's 1,090 new cells and 3,014 resized
 ones appear to make the strip much harder to route. The incremental global route wrote no congestion
 report, so that is not confirmed. That router was
 still running when this record was written, so no layout with the ECO has been streamed or judged,
