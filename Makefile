@@ -108,25 +108,35 @@ $(BUILD)/cts.odb: $(BUILD)/stitch.odb flow/cts.tcl flow/clock_balance.tcl $(FLOW
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
 	$(call check_log,$(LOGS)/cts.log)
 
-# global routing, antennas and repair, then detailed routing
+# global routing, repair on its parasitics, antenna diodes, global routing again, detailed routing
 route: $(BUILD)/route.odb
-$(BUILD)/global_route.odb: $(BUILD)/cts.odb flow/route.tcl $(FLOW_SDC)
+$(BUILD)/global_route.odb $(BUILD)/global_route_slow.spef $(BUILD)/global_route_fast.spef &: $(BUILD)/cts.odb flow/route.tcl $(FLOW_SDC)
 	$(OPENROAD) -log $(LOGS)/route.log flow/route.tcl
 	$(call check_log,$(LOGS)/route.log)
 
-$(BUILD)/route.odb: $(BUILD)/global_route.odb flow/detail_route.tcl
+# clock and timing repair on the global route's parasitics
+$(BUILD)/route_repair.odb: $(BUILD)/global_route.odb $(BUILD)/global_route_slow.spef flow/route_repair.tcl flow/clock_balance.tcl flow/clock_repair.tcl $(FLOW_SDC)
+	$(OPENROAD) -log $(LOGS)/route_repair.log flow/route_repair.tcl
+	$(call check_log,$(LOGS)/route_repair.log)
+
+# global routing again from scratch, of the repaired placement
+$(BUILD)/global_route_repair.odb: $(BUILD)/route_repair.odb flow/route.tcl $(FLOW_SDC)
+	ROUTE_SOURCE=route_repair ROUTE_TARGET=global_route_repair $(OPENROAD) -log $(LOGS)/route_again.log flow/route.tcl
+	$(call check_log,$(LOGS)/route_again.log)
+
+$(BUILD)/route.odb: $(BUILD)/global_route_repair.odb flow/detail_route.tcl
 	$(OPENROAD) -log $(LOGS)/detail_route.log flow/detail_route.tcl
 	$(call check_log,$(LOGS)/detail_route.log)
 
-# setup ECO on the routed database: sizing on extracted parasitics, then rerouting
+# optional ECO on the routed database: sizing on extracted parasitics, then rerouting
 eco: $(BUILD)/route_eco.odb
-$(BUILD)/route_eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/clock_balance.tcl flow/route_wires.tcl
+$(BUILD)/route_eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/clock_balance.tcl flow/clock_repair.tcl flow/route_wires.tcl
 	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 	$(call check_log,$(LOGS)/eco.log)
 
-# fill, netlist, DEF and extracted parasitics, from the ECO's routed database (FINAL_SOURCE=route
-# reads the first routing instead)
-export FINAL_SOURCE ?= route_eco
+# fill, netlist, DEF and extracted parasitics, from the detailed routing (FINAL_SOURCE=route_eco
+# reads the ECO's routed database instead; its rerouting has not converged, see the README)
+export FINAL_SOURCE ?= route
 final: $(BUILD)/final.odb
 $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.def $(BUILD)/final.spef &: $(BUILD)/$(FINAL_SOURCE).odb flow/finish.tcl $(FLOW_SDC)
 	$(OPENROAD) -log $(LOGS)/final.log flow/finish.tcl
@@ -192,7 +202,10 @@ clean:
 FINAL_NETLIST ?= $(BUILD)/final.v
 FINAL_SPEF ?= $(BUILD)/final.spef
 CTS_ODB ?= $(BUILD)/cts.odb
-SKEW_ODB ?= $(CTS_ODB)
+# the routed layout with its extracted parasitics (SKEW_ODB=$(CTS_ODB) SKEW_SPEF= reads the tree's
+# placement parasitics instead)
+SKEW_ODB ?= $(BUILD)/final.odb
+SKEW_SPEF ?= $(FINAL_SPEF)
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 
 .PHONY: checks check-store check-store-final check-xreset check-xreset-rtl check-scan check-skew check-power check-gating check-floorplan-final bench-lanes check-same-synth
@@ -224,10 +237,10 @@ check-scan: $(FINAL_NETLIST) checks/scan_shift/scan_shift.py checks/netlist.py c
 	python3 checks/scan_shift/scan_shift.py $(FINAL_NETLIST) | tee $(LOGS)/check_scan.log
 
 # clk arrival spread over registers and SRAM clk0 pins, one openroad run per corner
-check-skew: $(SKEW_ODB) checks/clock_skew.tcl constraints/func.sdc
+check-skew: $(SKEW_ODB) $(SKEW_SPEF) checks/clock_skew.tcl constraints/func.sdc
 	mkdir -p $(LOGS)
-	SKEW_DB=$(SKEW_ODB) SKEW_CORNER=ss $(CHECK_OPENROAD) checks/clock_skew.tcl | tee $(LOGS)/check_skew_ss.log
-	SKEW_DB=$(SKEW_ODB) SKEW_CORNER=ff $(CHECK_OPENROAD) checks/clock_skew.tcl | tee $(LOGS)/check_skew_ff.log
+	SKEW_DB=$(SKEW_ODB) SKEW_SPEF=$(SKEW_SPEF) SKEW_CORNER=ss $(CHECK_OPENROAD) checks/clock_skew.tcl | tee $(LOGS)/check_skew_ss.log
+	SKEW_DB=$(SKEW_ODB) SKEW_SPEF=$(SKEW_SPEF) SKEW_CORNER=ff $(CHECK_OPENROAD) checks/clock_skew.tcl | tee $(LOGS)/check_skew_ff.log
 
 # standard-cell power halted against full load, limit 15%
 check-power: $(FINAL_NETLIST) $(FINAL_SPEF) checks/idle_power.py checks/power_window.sv checks/cell_models.py

@@ -45,7 +45,7 @@ proc clock_branches {net sinks} {
 
 # Every leaf net gets a balance point, the clock input of its driver. A leaf net that also feeds
 # clock gates first hands its sinks to a buffer of their own, so that a delay moves them alone.
-proc balance_points {clock leaf_buffer} {
+proc balance_points {clock leaf_buffer {prefix clock_leaf}} {
   set by_net [dict create]
   foreach pin [clock_sinks $clock] {
     dict lappend by_net [get_nets -of_objects $pin] $pin
@@ -75,7 +75,7 @@ proc balance_points {clock leaf_buffer} {
           set y [expr {$y + $py / [llength $group]}]
         }
         insert_buffer -buffer_cell $leaf_buffer -net $net -load_pins $group \
-          -location [list $x $y] -buffer_name clock_leaf_$::clock_leaf_count -net_name clock_leaf_net_$::clock_leaf_count
+          -location [list $x $y] -buffer_name ${prefix}_$::clock_leaf_count -net_name ${prefix}_net_$::clock_leaf_count
         incr ::clock_leaf_count
         incr split
         set driver [get_pins -of_objects [get_nets -of_objects [lindex $group 0]] -filter "direction == output"]

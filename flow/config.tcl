@@ -42,6 +42,13 @@ set stripe_width 1.6
 set met4_pitch 27.14
 set met5_pitch 27.2
 
+# Cells whose NPC shape has a notch at an edge. and2_0's NPC leaves x = 0 to 0.16 um open above
+# 1.345 um, so a neighbour whose NPC reaches higher at its right edge (o21ai_1 does) leaves a
+# 0.16 um notch against the 0.27 um of npc.2 (the deck's one finding on routes 3 and 5, at
+# (690.08, 1363.84)). Each is swapped for a cell of the same outline and function without the notch
+# before the last global route, and kept out of later repair.
+set npc_notch_swaps {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
+
 # placement
 # The strip is at 50% after placement. A target of 0.55 spreads the logic where 0.62 let it gather
 # below the middle of the strip, and global routing after the tree then overflowed 2,262 times
@@ -118,6 +125,11 @@ set eco_clock_window 0.50
 # more than 300 um from the driver.
 set eco_clock_group 200.0
 set eco_clock_distance 300.0
+# Rounds of the clock balance on global-route parasitics in the repair ahead of detailed routing.
+# On the global route of 7328057's tree the first round added 990 delay cells and took the spread
+# at ss only from 1.715 to 1.590 ns, the second added 1,383 and left 2.039 ns, so it is off and the
+# balance of the tree stage stands.
+set route_balance_rounds 0
 # every net routed again from its guides after the repair
 set eco_reroute_all 1
 # Antenna diodes on the guides before that routing. On route-5 the repair found 1,050 nets on the

@@ -8,7 +8,7 @@ set reports $build/reports
 file mkdir $reports
 
 source flow/libraries.tcl
-read_db $build/global_route.odb
+read_db $build/global_route_repair.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

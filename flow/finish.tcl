@@ -8,8 +8,8 @@ set reports $build/reports
 file mkdir $reports
 
 source flow/libraries.tcl
-# The ECO's routed database, or the first routing by FINAL_SOURCE.
-set source route_eco
+# The detailed routing, or the ECO's routed database by FINAL_SOURCE=route_eco.
+set source route
 if {[info exists ::env(FINAL_SOURCE)]} { set source $::env(FINAL_SOURCE) }
 read_db $build/$source.odb
 set ::clock_tree_built 1

@@ -7,8 +7,17 @@ set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
 
+# The first global route reads the tree's database; the clock and timing repair on its parasitics
+# follows in a stage of its own (route_repair.tcl); the second global route routes the repaired
+# placement from scratch (ROUTE_SOURCE=route_repair, ROUTE_TARGET=global_route_repair).
+set source cts
+set target global_route
+if {[info exists ::env(ROUTE_SOURCE)]} { set source $::env(ROUTE_SOURCE) }
+if {[info exists ::env(ROUTE_TARGET)]} { set target $::env(ROUTE_TARGET) }
+set repair [expr {$source eq "cts"}]
+
 source flow/libraries.tcl
-read_db $build/cts.odb
+read_db $build/$source.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -32,20 +41,53 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
+# Before the first global route, cells with an NPC notch are swapped (npc_notch_swaps in the
+# configuration); the outline is the same, so nothing moves.
+if {$repair} {
+  set swapped 0
+  dict for {from to} $npc_notch_swaps {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq $from} {
+        replace_cell [get_cells [$inst getName]] $to
+        incr swapped
+      }
+    }
+  }
+  utl::info FLW 44 "$swapped cells swapped for cells without an NPC notch"
+  # Legalised again after the swap. It moves cells although the placement was legal: the same global
+  # route read -2.699 ns at ss with it and -3.314 ns without it (the repair stage legalises after
+  # the route instead), so it stays ahead of the route.
+  detailed_placement
+}
+set_dont_use [dict keys $npc_notch_swaps]
+
 # global routing
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $reports/congestion_${target}.rpt -allow_congestion -verbose
 
 # The antenna repair and the repair of slew and hold move to the detailed-routed database. Each
 # needs an incremental reroute, and with a crowded strip the first one of run route-2 had not ended
 # after an hour (21,280 nets).
 
-# timing on global-route parasitics
-estimate_parasitics -global_routing
-report_corners "global route"
-report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports/global_route_setup_slow.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $reports/global_route_hold_fast.rpt
+# Antenna diodes on the second route's guides, then a third route from scratch with the diodes in
+# place. One round on route-5's guides found 1,227 nets over the ratio (at a 30% margin) and added
+# 163 jumpers and 3,233 diodes in under two minutes; the jumpers live in the guides only and are
+# dropped by the route that follows. The legalisation of the diodes runs inside the repair, and the
+# incremental reroutes of later rounds were what took more than 17 minutes in route-5's ECO, so
+# there is one round and a fresh route.
+if {!$repair && $antenna_iterations > 0} {
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+  check_placement -verbose
+  global_route -congestion_report_file $reports/congestion_${target}_diodes.rpt -allow_congestion -verbose
+}
 
-write_db $build/global_route.odb
+# timing on global-route parasitics, also written as SPEF (one file a corner) for the repair stage
+estimate_parasitics -global_routing -spef_file $build/$target.spef
+report_corners "global route"
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $reports/${target}_setup_slow.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $reports/${target}_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/${target}_electrical.rpt
+
+write_db $build/$target.odb

@@ -1,0 +1,82 @@
+# Clock drivers and clock nets repaired on routed parasitics (global-route or extracted)
+
+# Clock drivers whose sinks see a slow edge are sized up, since sign-off limits the slew at clock
+# pins to 150 ps at tt and run route-3 read up to 498 ps there. The repair's extraction is at ss,
+# where the same edges are about 1.5 times slower (0.461 against 0.301 ns at one tree cell of the
+# placed tree), so the limit here is 0.20 ns at ss.
+proc upsize_clock_drivers {limit} {
+  set next [dict create \
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 \
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16]
+  set resized 0
+  set kept 0
+  foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__clkbuf_*"] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set net [get_nets -quiet -of_objects $output]
+    if {[llength $net] == 0} continue
+    set worst 0.0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      # register and SRAM clock pins only; the slew inside the tree is held to Liberty's limits
+      if {![get_property $load is_register_clock]} continue
+      set slew [get_property $load slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $limit} continue
+    set master [get_property $cell ref_name]
+    if {![dict exists $next $master]} {
+      incr kept
+      utl::warn FLW 66 [format "clock driver %s (%s) gives %.3f ns and has no larger size" [get_full_name $cell] $master $worst]
+      continue
+    }
+    replace_cell $cell [dict get $next $master]
+    incr resized
+  }
+  utl::info FLW 65 "clock drivers over [format %.3f $limit] ns at their sinks: $resized sized up, $kept at the largest size"
+  return $resized
+}
+# Clock nets that stay slow after sizing run long routed wires to far sinks (run route-4 read 2.1 ns
+# at ss on SRAM clk0 pins fed from the middle of the strip). Their far sinks are grouped by location,
+# and each group gets a buffer halfway between the driver and the group.
+proc split_clock_nets {limit buffer group_size min_distance} {
+  set added 0
+  set nets 0
+  foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__clkbuf_* || ref_name =~ sky130_fd_sc_hd__*dlclkp_*"] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set net [get_nets -quiet -of_objects $output]
+    if {[llength $net] == 0} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set worst 0.0
+    foreach load $loads {
+      set slew [get_property $load slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $limit} continue
+    lassign [pin_location $output] driver_x driver_y
+    set groups [dict create]
+    foreach load $loads {
+      lassign [pin_location $load] x y
+      dict lappend groups "[expr {int($x / $group_size)}] [expr {int($y / $group_size)}]" $load
+    }
+    set split 0
+    dict for {key group} $groups {
+      set x 0.0
+      set y 0.0
+      foreach load $group {
+        lassign [pin_location $load] px py
+        set x [expr {$x + $px / [llength $group]}]
+        set y [expr {$y + $py / [llength $group]}]
+      }
+      if {abs($x - $driver_x) + abs($y - $driver_y) < $min_distance} continue
+      set location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]
+      insert_buffer -buffer_cell $buffer -load_pins $group -location $location \
+        -buffer_name eco_clock_split_$::clock_split_count -net_name eco_clock_split_net_$::clock_split_count
+      incr ::clock_split_count
+      incr added
+      incr split
+    }
+    if {$split > 0} { incr nets }
+  }
+  utl::info FLW 69 "clock nets over [format %.3f $limit] ns at a load: $nets split with $added buffers"
+  return $added
+}
+set ::clock_split_count 0
