@@ -13,7 +13,8 @@ proc upsize_clock_drivers {limit} {
   foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__clkbuf_*"] {
     set output [get_pins -of_objects $cell -filter "direction == output"]
     set net [get_nets -quiet -of_objects $output]
-    if {[llength $net] == 0} continue
+    # the tree's dummy loads (clkload*) have no output net, which get_nets gives as NULL
+    if {[llength $net] == 0 || $net eq "NULL"} continue
     set worst 0.0
     foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
       # register and SRAM clock pins only; the slew inside the tree is held to Liberty's limits
@@ -43,7 +44,8 @@ proc split_clock_nets {limit buffer group_size min_distance} {
   foreach cell [get_cells -filter "ref_name =~ sky130_fd_sc_hd__clkbuf_* || ref_name =~ sky130_fd_sc_hd__*dlclkp_*"] {
     set output [get_pins -of_objects $cell -filter "direction == output"]
     set net [get_nets -quiet -of_objects $output]
-    if {[llength $net] == 0} continue
+    # the tree's dummy loads (clkload*) have no output net, which get_nets gives as NULL
+    if {[llength $net] == 0 || $net eq "NULL"} continue
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     set worst 0.0
     foreach load $loads {
