@@ -110,7 +110,8 @@ run".
        core widened to 1,643 um and a placement density of 0.55, route-3
        overflowed 250 times at global routing and its detailed routing
        converged to no violations in 17 iterations. Closed by run route-3,
-       and again by route-4 (12 iterations) and route-5 (16 iterations)
+       and again by route-4 (12 iterations), route-5 (16 iterations) and
+       route-6 (14 iterations)
        from the same floorplan.
    * - R10
      - A half select at the channel mouth left dout wires up to 364 um,
@@ -127,8 +128,9 @@ run".
        placement cleared to 250 overflows over the whole block. Open:
        route-3's sign-off finds 12 dout pins over 27.6 fF (up to 87 fF),
        on wires that the router took round the select rows, and route-5's
-       finds them again (up to 61 fF at ff). The ECO's slew and
-       capacitance repair on the extracted routing is meant to buffer them.
+       finds them again (up to 61 fF at ff). Route-6's repair on the global
+       route's parasitics left them too (up to 75.8 fF at tt and 66.5 fF at
+       ff on u_bank_3.u_half_0), so R10 stays open.
    * - S1
      - The speed word was in 2^-16 turn per step, which is 15.3 Hz steps at
        1 MS/s. A 100 Hz machine ran at 106.8 Hz.

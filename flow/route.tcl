@@ -72,13 +72,10 @@ global_route -congestion_report_file $reports/congestion_${target}.rpt -allow_co
 # after an hour (21,280 nets).
 
 # Antenna diodes on the second route's guides, then a third route from scratch with the diodes in
-# place. One round on route-5's guides found 1,227 nets over the ratio (at a 30% margin) and added
-# 163 jumpers and 3,233 diodes in under two minutes; the jumpers live in the guides only and are
-# dropped by the route that follows. The legalisation of the diodes runs inside the repair, and the
-# incremental reroutes of later rounds were what took more than 17 minutes in route-5's ECO, so
-# there is one round and a fresh route.
-if {!$repair && $antenna_iterations > 0} {
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+# place (route_antenna_rounds, off for the reason given in the configuration). The jumpers of the
+# repair live in the guides only and are dropped by the route that follows.
+if {!$repair && $route_antenna_rounds > 0} {
+  repair_antennas $antenna_diode -iterations $route_antenna_rounds -ratio_margin $antenna_ratio_margin
   check_placement -verbose
   global_route -congestion_report_file $reports/congestion_${target}_diodes.rpt -allow_congestion -verbose
 }

@@ -13,8 +13,14 @@ set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
 
+# A second round may start from the second global route (REPAIR_SOURCE=global_route_repair).
+set source global_route
+set target route_repair
+if {[info exists ::env(REPAIR_SOURCE)]} { set source $::env(REPAIR_SOURCE) }
+if {[info exists ::env(REPAIR_TARGET)]} { set target $::env(REPAIR_TARGET) }
+
 source flow/libraries.tcl
-read_db $build/global_route.odb
+read_db $build/$source.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -45,8 +51,8 @@ set block [ord::get_db_block]
 # 20 minutes; a cell swapped by replace_cell after estimate_parasitics also left the parasitics in a
 # state the resizer refuses (EST-0104). The SPEF reads more optimistic than the estimate it was
 # written from (-2.003 against -2.699 ns at ss on route-6's first global route).
-read_spef -corner slow $build/global_route_slow.spef
-read_spef -corner fast $build/global_route_fast.spef
+read_spef -corner slow $build/${source}_slow.spef
+read_spef -corner fast $build/${source}_fast.spef
 report_repair "global route, from SPEF"
 global_route -start_incremental
 
@@ -113,11 +119,11 @@ foreach inst [$block getInsts] {
 optimize_mirroring
 check_placement -verbose
 
-report_check_types -max_slew -max_capacitance -violators > $reports/route_repair_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/${target}_electrical.rpt
 global_connect
 check_supplies
 
 # The incremental route is not ended here: the global-route stage routes the repaired placement again
 # from scratch in a session of its own (ROUTE_SOURCE=route_repair), so that the detailed router gets
 # one consistent set of guides.
-write_db $build/route_repair.odb
+write_db $build/$target.odb

@@ -129,3 +129,13 @@ global routing, and the DRC count that of detailed routing.
      - 0
      - 94,105
      - route-5.rst
+   * - route-6
+     - 32ef791 RTL, route-5's tree, repair on the first global route (ce37f92 and its record), 8 threads
+     - GDS, whole sign-off (OPEN)
+     - -3.36 (signoff); -0.469 on the repair's own figures; -3.36 at the second global route
+     - -262 (signoff)
+     - -0.246 / -0.076 (signoff)
+     - 206 first, 214 second route
+     - 0
+     - 94,105
+     - route-6.rst
