@@ -136,7 +136,8 @@ The run ended in SIGNOFF FAIL with 24 checks passing (bench, equiv, rtl, gatesim
 lvs, crossings, ir and the rest) and antenna, slack, clocks and electrical open and listed. drc
 failed on one item only: the deck found nothing, and the pending row for the npc.2 finding had
 nothing left to fail. That row is removed, and a drc-only run (``--only drc``, so no sign-off)
-was started on the same GDS after it. Removal, which route-5 missed by 0.083 ns, passes.
+on the same GDS after it passed drc (SIGNOFF PARTIAL, 1 passed; the deck's notes: the SRAMs are
+black boxes, and density was not checked). Removal, which route-5 missed by 0.083 ns, passes.
 
 .. code-block:: text
 
