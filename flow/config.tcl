@@ -132,6 +132,10 @@ set eco_setup_margin 0.05
 # repair reads, gave -2.003 ns at ss where the global route's own estimate gave -2.699 ns (route-6),
 # so the repair aims 0.5 ns above zero.
 set route_repair_setup_margin 0.5
+# Hold margin of that repair. Route-7's repair left +0.112 / +0.050 ns at ss / ff, and its routed
+# layout read -0.174 / -0.135 ns (own extraction; sign-off on the layout without diodes read -0.171
+# ns on the func-mode voltage_word registers), so the repair aims 0.2 ns above zero.
+set route_repair_hold_margin 0.2
 set eco_passes 50
 set eco_buffer_percent 5
 # slew at clock sinks at ss for the clock drivers' sizing; sign-off's limit is 150 ps at tt

@@ -122,7 +122,7 @@ report_repair "slew repaired"
 repair_timing -setup -setup_margin $route_repair_setup_margin -repair_tns 100 -max_passes $eco_passes \
   -max_buffer_percent $eco_buffer_percent -skip_gate_cloning -skip_buffer_removal
 report_repair "setup repaired"
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $route_repair_hold_margin -max_buffer_percent $hold_buffer_percent
 report_repair "hold repaired"
 
 # Unchanged cells are locked, so that legalisation moves only new and resized cells.
