@@ -120,11 +120,21 @@ $(BUILD)/route_repair.odb: $(BUILD)/global_route.odb $(BUILD)/global_route_slow.
 	$(call check_log,$(LOGS)/route_repair.log)
 
 # global routing again from scratch, of the repaired placement
-$(BUILD)/global_route_repair.odb: $(BUILD)/route_repair.odb flow/route.tcl $(FLOW_SDC)
+$(BUILD)/global_route_repair.odb $(BUILD)/global_route_repair_slow.spef $(BUILD)/global_route_repair_fast.spef &: $(BUILD)/route_repair.odb flow/route.tcl $(FLOW_SDC)
 	ROUTE_SOURCE=route_repair ROUTE_TARGET=global_route_repair $(OPENROAD) -log $(LOGS)/route_again.log flow/route.tcl
 	$(call check_log,$(LOGS)/route_again.log)
 
-$(BUILD)/route.odb: $(BUILD)/global_route_repair.odb flow/detail_route.tcl
+# a second round of repair, on the second global route's parasitics (signal nets only), and a third
+# global route with its own antenna diodes
+$(BUILD)/route_repair2.odb: $(BUILD)/global_route_repair.odb $(BUILD)/global_route_repair_slow.spef flow/route_repair.tcl flow/wire_rc.tcl flow/config.tcl $(FLOW_SDC)
+	REPAIR_SOURCE=global_route_repair REPAIR_TARGET=route_repair2 $(OPENROAD) -log $(LOGS)/route_repair2.log flow/route_repair.tcl
+	$(call check_log,$(LOGS)/route_repair2.log)
+
+$(BUILD)/global_route_repair2.odb: $(BUILD)/route_repair2.odb flow/route.tcl $(FLOW_SDC)
+	ROUTE_SOURCE=route_repair2 ROUTE_TARGET=global_route_repair2 $(OPENROAD) -log $(LOGS)/route_again2.log flow/route.tcl
+	$(call check_log,$(LOGS)/route_again2.log)
+
+$(BUILD)/route.odb: $(BUILD)/global_route_repair2.odb flow/detail_route.tcl
 	$(OPENROAD) -log $(LOGS)/detail_route.log flow/detail_route.tcl
 	$(call check_log,$(LOGS)/detail_route.log)
 

@@ -8,7 +8,10 @@ set reports $build/reports
 file mkdir $reports
 
 source flow/libraries.tcl
-read_db $build/global_route_repair.odb
+# The last global route: the second repair round's (global_route_repair2), unless DETAIL_SOURCE names another.
+set source global_route_repair2
+if {[info exists ::env(DETAIL_SOURCE)]} { set source $::env(DETAIL_SOURCE) }
+read_db $build/$source.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

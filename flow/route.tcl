@@ -80,6 +80,17 @@ global_route -congestion_report_file $reports/congestion_${target}.rpt -allow_co
 # incremental route after the first round had not ended after 22 minutes (run route-6); with them,
 # three rounds took under three minutes. The guides, jumpers included, go to the detailed router.
 if {!$repair && $route_antenna_rounds > 0} {
+  # Diodes of an earlier global route keep their place and get names of their own, since the router
+  # names its new diodes ANTENNA_<n> from 1 again in each session and a name taken twice has no cell.
+  set renamed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match "ANTENNA_*" $name]} {
+      $inst rename "${source}_[string range $name 8 end]_diode"
+      incr renamed
+    }
+  }
+  utl::info FLW 46 "$renamed diodes of an earlier global route renamed"
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {

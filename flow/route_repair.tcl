@@ -67,33 +67,39 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The clock steps run in the first round only: a second round, from the second global route, keeps
+# the tree of the first and repairs signal nets alone.
+set clock_steps [expr {$source eq "global_route"}]
+
 source flow/clock_balance.tcl
 source flow/clock_repair.tcl
 
-# pins of each net ahead of the clock steps, to find the nets that they change
-set net_pins [dict create]
-foreach net [$block getNets] {
-  dict set net_pins [$net getName] [llength [$net getITerms]]
-}
+if {$clock_steps} {
+  # pins of each net ahead of the clock steps, to find the nets that they change
+  set net_pins [dict create]
+  foreach net [$block getNets] {
+    dict set net_pins [$net getName] [llength [$net getITerms]]
+  }
 
-# clock drivers and slow clock nets, as in the ECO stage
-for {set round 1} {$round <= 2} {incr round} {
-  if {[upsize_clock_drivers $eco_clock_slew] == 0} break
-}
-split_clock_nets $eco_clock_slew $clock_root_buffer $eco_clock_group $eco_clock_distance
-report_repair "clock drivers sized and nets split"
+  # clock drivers and slow clock nets, as in the ECO stage
+  for {set round 1} {$round <= 2} {incr round} {
+    if {[upsize_clock_drivers $eco_clock_slew] == 0} break
+  }
+  split_clock_nets $eco_clock_slew $clock_root_buffer $eco_clock_group $eco_clock_distance
+  report_repair "clock drivers sized and nets split"
 
-# Leaves that the routed clock wires make early may get delay cells ahead of them (route_balance_rounds).
-set ::clock_leaf_count 0
-set ::clock_delay_count 0
-set points [balance_points clk $clock_leaf_buffer route_clock_leaf]
-for {set round 1} {$round <= $route_balance_rounds} {incr round} {
-  set spread [clock_spread clk]
-  set added [balance_round $points $clock_delay_cell $clock_delay_step $eco_clock_window route_clock_delay]
-  utl::info FLW 51 [format "clock balance on global-route wires, round %d: spread %.3f ns, %d delay cells added" $round $spread $added]
-  if {$added == 0} break
+  # Leaves that the routed clock wires make early may get delay cells ahead of them (route_balance_rounds).
+  set ::clock_leaf_count 0
+  set ::clock_delay_count 0
+  set points [balance_points clk $clock_leaf_buffer route_clock_leaf]
+  for {set round 1} {$round <= $route_balance_rounds} {incr round} {
+    set spread [clock_spread clk]
+    set added [balance_round $points $clock_delay_cell $clock_delay_step $eco_clock_window route_clock_delay]
+    utl::info FLW 51 [format "clock balance on global-route wires, round %d: spread %.3f ns, %d delay cells added" $round $spread $added]
+    if {$added == 0} break
+  }
+  utl::info FLW 52 [format "clock balance on global-route wires: spread %.3f ns" [clock_spread clk]]
 }
-utl::info FLW 52 [format "clock balance on global-route wires: spread %.3f ns" [clock_spread clk]]
 
 # The resizer estimates the nets that it changes only once parasitics have been estimated in the
 # session; without that (EST-0027) its new nets had no wire at all, and 1,001 rebuffering attempts
@@ -106,13 +112,15 @@ read_spef -corner fast $build/${source}_fast.spef
 # Nets that the clock steps split keep the SPEF's wires of their old loads (STA-1651 names each pin
 # that left), so they and the new nets get placement estimates instead.
 set reestimated 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $net_pins $name] && [dict get $net_pins $name] == [llength [$net getITerms]]} continue
-  set sta_net [sta::find_net $name]
-  if {$sta_net eq "NULL" || $sta_net eq ""} { utl::error FLW 54 "net $name not found for its estimate" }
-  est::estimate_parasitic_net $sta_net
-  incr reestimated
+if {$clock_steps} {
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $net_pins $name] && [dict get $net_pins $name] == [llength [$net getITerms]]} continue
+    set sta_net [sta::find_net $name]
+    if {$sta_net eq "NULL" || $sta_net eq ""} { utl::error FLW 54 "net $name not found for its estimate" }
+    est::estimate_parasitic_net $sta_net
+    incr reestimated
+  }
 }
 utl::info FLW 55 "$reestimated nets changed by the clock steps estimated from placement"
 report_repair "placement estimates under the SPEF"
