@@ -136,6 +136,17 @@ set route_repair_setup_margin 0.5
 # layout read -0.174 / -0.135 ns (own extraction; sign-off on the layout without diodes read -0.171
 # ns on the func-mode voltage_word registers), so the repair aims 0.2 ns above zero.
 set route_repair_hold_margin 0.2
+# Slew and capacitance margins of that repair, in percent of the limit, for its first and second
+# rounds. Over the 2,410 nets of route-8 with more than 50 fF, sign-off's extraction at ss summed 11.5%
+# more capacitance than the second global route's SPEF that the second round reads (6.5% over all
+# 25,696 nets above 5 fF), so the second round keeps 20% in hand.
+set route_repair_slew_margins {10 20}
+# Input ports whose loads see more slew than this at ss, in ns, get a buffer at the port in the second
+# round ahead of the slew repair, which then buffers the wire from it: the resizer leaves nets driven
+# by a port alone. test_mode, which the scan logic added after synthesis, drove its eight loads 1.8 mm
+# away without a buffer (4.34 ns at ss at sign-off of route-8).
+set route_repair_port_slew 0.6
+set route_repair_port_buffer sky130_fd_sc_hd__buf_8
 set eco_passes 50
 set eco_buffer_percent 5
 # slew at clock sinks at ss for the clock drivers' sizing; sign-off's limit is 150 ps at tt
