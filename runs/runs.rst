@@ -149,3 +149,13 @@ global routing, and the DRC count that of detailed routing.
      - 0
      - 94,105
      - route-7.rst
+   * - route-8
+     - as route-7 from its first global route; hold margin 0.2 ns in the repair at global route (0db65a2), 8 threads
+     - GDS, whole sign-off (OPEN)
+     - -0.986 (signoff); -0.744 on the repair's own figures; -1.305 at the second global route with diodes
+     - -76.1 (signoff)
+     - -0.0125 / met (signoff)
+     - 83 first (route-7's), 167 second route
+     - 0
+     - 94,105
+     - route-8.rst

@@ -7,7 +7,7 @@ Newton iteration on harmonic flux maps held in SRAM, and returns the three phase
 torque. It is one flat block on sky130hd at 80 MHz, with eight 256x32 SRAM macros in two columns and
 the logic in the strip between them.
 
-![routed layout of run route-7: two columns of four SRAM macros, logic in the centre strip](runs/route-7.png)
+![routed layout of run route-8: two columns of four SRAM macros, logic in the centre strip](runs/route-8.png)
 
 **Status: not signed off.** RTL, testbench, constraints and the own flow from synthesis to GDS are in.
 Run route-7 times the placement estimates of signal wires at 1.5 times the kit's figures (what the
@@ -17,7 +17,10 @@ again with three rounds of antenna diodes, and routes it in detail once, clean. 
 a whole sign-off run: SIGNOFF OPEN, 25 checks passing (drc, lvs, routing, gatesim, equiv among them),
 with setup (-0.995 ns, 201 endpoints), hold (-0.194 ns), slew, clock slew and port skew, and 72
 antenna nets open and listed. Against route-6 that is setup from -3.36 to -0.995 ns and antennas from
-709 to 72; port skew got worse (0.566 to 0.787 ns). The ECO on the extracted routing is out of the
+709 to 72; port skew got worse (0.566 to 0.787 ns). Run route-8 repeats route-7 from its first
+global route with a 0.2 ns hold margin in the repair: sign-off reads setup -0.986 ns (238 endpoints),
+hold -0.0125 ns at ss on 2 endpoints and met at ff, 876 slew misses, port skew 0.667 ns and 75
+antenna nets (SIGNOFF OPEN, 25 passing). The ECO on the extracted routing is out of the
 default flow, since its rerouting did not converge. **RTL freeze is declared at 1e5a7c0.** It
 differs from the first freeze (32ef791) only by the six- and seven-lane branches, which the
 requirements allow and which had stopped elaboration before. The eight-lane netlist is the same
@@ -33,8 +36,8 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
 
 | target (the specification's limit) | measured | source | status |
 |---|---|---|---|
-| core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | routed, sign-off reads -0.995 ns (TNS -58.1 ns, 201 of 12,014 endpoints); -0.552 ns on the same layout routed without antenna diodes; route-6 read -3.36 ns (TNS -262 ns, 401 endpoints) | run route-7 | open |
-| hold at ss and ff, 50 ps uncertainty | routed, sign-off reads -0.194 ns at ss on 40 endpoints (SRAM din0) and -0.105 ns at ff on 36; route-6 read -0.246 / -0.076 ns | run route-7 | open |
+| core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | routed, sign-off reads -0.986 ns (TNS -76.1 ns, 238 of 12,014 endpoints); route-7 read -0.995 ns (TNS -58.1 ns, 201), and -0.552 ns on its layout routed without antenna diodes; route-6 read -3.36 ns | run route-8 | open |
+| hold at ss and ff, 50 ps uncertainty | routed, sign-off reads -0.0125 ns at ss on 2 endpoints (SRAM din0) and met at ff; route-7 read -0.194 ns at ss on 40 and -0.105 ns at ff on 36 | run route-8 | open |
 | APB 40 MHz asynchronous, scan shift 20 MHz | constrained in the func, shift and capture SDCs; `signoff --early` on route-3's placement passes sdc 30/30, constrained 26/26, exceptions 3/3 | commit 3dbdb3f | met in constraints and crossings (sign-off passes constrained, exceptions, sdc and crossings on route-3) |
 | full scan, nine chains, none on two clocks or ending on a synchroniser | 8 clk chains of 468 or 469 flops and a pclk chain of 88; shift simulation passes on route-7's routed netlist (3,833 flops) | run route-7, `make check-scan` | met on route-7 |
 | clock gating | 2 root gates and the leaf gates from synthesis; the gated branches stay quiet outside steps and table accesses (`make check-gating`) | commit 0ee8dda | met |
@@ -46,7 +49,7 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
 | core-domain skew within 0.6 ns, SRAM clk0 pins included | routed, the own check reads 1.314 ns at ss and 0.524 ns at ff with the SPEF (route-6 1.103 ns at ss); sign-off reads port register skew of 0.787 ns on 165 of 3,745 and clock-pin slew of 245 ps at tt on 85 pins | run route-7 | open |
 | aspect ratio 1.0 to 1.3 at 46% utilization | core 1,643.12 x 1,816.96 um, aspect 1.106, utilization 43.8% and strip density 50.6% at placement (46% with the routed cell area of route-1) | run route-3 placement | met |
 | pin sides (streams west, results east, APB and trigger south, test north) | 266 signal pins on their planned edges | run route-3 placement | met |
-| signals on met1 to met4, grid on met4 and met5 | detailed routing on met1 to met4 with no violations in 20 iterations; sign-off routing, drc and lvs pass; 72 nets over the antenna ratio after 4,254 diodes (709 without) | run route-7 | open (antennas) |
+| signals on met1 to met4, grid on met4 and met5 | detailed routing on met1 to met4 with no violations in 14 iterations; sign-off routing, drc and lvs pass; 75 nets over the antenna ratio after 4,234 diodes (route-7: 72 after 4,254, 691 without diodes) | run route-8 | open (antennas) |
 | static IR drop 3% per rail at 8 mW per macro | 0.11% (1.7 mV) | run route-1 sign-off | met on route-1 |
 | store of 2,048 words, no 512x32 macro | 8 x 256x32, 2,048 words | checks/store_check.py on the synthesized netlist | met |
 | planned size about 37,000 instances (sign-off allows 1.5 x 74,000 synthesized) | 94,105 cells after synthesis with LANES = 8 | commit 32ef791 | over the plan, within sign-off's bar |
@@ -56,8 +59,9 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
 - Setup after routing: route-7 reads -0.995 ns at sign-off, on a net that the repair at global route
   did not buffer (a `clkinv_4` on 393 fF). The antenna diodes cost about 0.44 ns (-0.552 ns
   without them), and no repair follows them. See `runs/route-7.rst`.
-- Hold: -0.194 ns at ss (SRAM `din0` from the table write data) and -0.105 ns at ff; the repair at
-  global route leaves only +0.112 / +0.050 ns, which routing takes away.
+- Hold: with a 0.2 ns margin in the repair at global route, route-8 reads -0.0125 ns at ss on two
+  SRAM `din0` pins (from the table write data) and meets hold at ff; route-7, with 0.05 ns, read
+  -0.194 ns at ss and -0.105 ns at ff. See `runs/route-8.rst`.
 - The ECO on the extracted routing (`make eco`) is out of the default flow: kept routed wires broke
   its rerouting twice and routing every net again from the guides did not converge (route-5). A
   sizing-only repair on route-6's extraction reached -0.81 ns with 550 resized cells, but its
