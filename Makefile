@@ -126,7 +126,7 @@ $(BUILD)/global_route_repair.odb $(BUILD)/global_route_repair_slow.spef $(BUILD)
 
 # a second round of repair, on the second global route's parasitics (signal nets only), and a third
 # global route with its own antenna diodes
-$(BUILD)/route_repair2.odb: $(BUILD)/global_route_repair.odb $(BUILD)/global_route_repair_slow.spef flow/route_repair.tcl flow/wire_rc.tcl flow/config.tcl $(FLOW_SDC)
+$(BUILD)/route_repair2.odb: $(BUILD)/global_route_repair.odb $(BUILD)/global_route_repair_slow.spef flow/route_repair.tcl flow/clock_repair.tcl flow/wire_rc.tcl flow/config.tcl $(FLOW_SDC)
 	REPAIR_SOURCE=global_route_repair REPAIR_TARGET=route_repair2 $(OPENROAD) -log $(LOGS)/route_repair2.log flow/route_repair.tcl
 	$(call check_log,$(LOGS)/route_repair2.log)
 

@@ -70,6 +70,12 @@ proc split_clock_nets {limit buffer group_size min_distance} {
       }
       if {abs($x - $driver_x) + abs($y - $driver_y) < $min_distance} continue
       set location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]
+      # a later round starts its count at 0 again, so names that an earlier round took are skipped
+      set block [ord::get_db_block]
+      while {[$block findInst eco_clock_split_$::clock_split_count] ne "NULL"
+             || [$block findNet eco_clock_split_net_$::clock_split_count] ne "NULL"} {
+        incr ::clock_split_count
+      }
       insert_buffer -buffer_cell $buffer -load_pins $group -location $location \
         -buffer_name eco_clock_split_$::clock_split_count -net_name eco_clock_split_net_$::clock_split_count
       incr ::clock_split_count

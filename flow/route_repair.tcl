@@ -67,9 +67,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The clock steps run in the first round only: a second round, from the second global route, keeps
-# the tree of the first and repairs signal nets alone.
-set clock_steps [expr {$source eq "global_route"}]
+# The first round sizes clock drivers, splits slow clock nets and balances the leaves. A second round,
+# from the second global route, sizes and splits on that route's clock wires when
+# route_repair2_clock_split is set, and balances nothing.
+set first_round [expr {$source eq "global_route"}]
+set clock_steps [expr {$first_round || $route_repair2_clock_split}]
 
 source flow/clock_balance.tcl
 source flow/clock_repair.tcl
@@ -89,16 +91,18 @@ if {$clock_steps} {
   report_repair "clock drivers sized and nets split"
 
   # Leaves that the routed clock wires make early may get delay cells ahead of them (route_balance_rounds).
-  set ::clock_leaf_count 0
-  set ::clock_delay_count 0
-  set points [balance_points clk $clock_leaf_buffer route_clock_leaf]
-  for {set round 1} {$round <= $route_balance_rounds} {incr round} {
-    set spread [clock_spread clk]
-    set added [balance_round $points $clock_delay_cell $clock_delay_step $eco_clock_window route_clock_delay]
-    utl::info FLW 51 [format "clock balance on global-route wires, round %d: spread %.3f ns, %d delay cells added" $round $spread $added]
-    if {$added == 0} break
+  if {$first_round} {
+    set ::clock_leaf_count 0
+    set ::clock_delay_count 0
+    set points [balance_points clk $clock_leaf_buffer route_clock_leaf]
+    for {set round 1} {$round <= $route_balance_rounds} {incr round} {
+      set spread [clock_spread clk]
+      set added [balance_round $points $clock_delay_cell $clock_delay_step $eco_clock_window route_clock_delay]
+      utl::info FLW 51 [format "clock balance on global-route wires, round %d: spread %.3f ns, %d delay cells added" $round $spread $added]
+      if {$added == 0} break
+    }
+    utl::info FLW 52 [format "clock balance on global-route wires: spread %.3f ns" [clock_spread clk]]
   }
-  utl::info FLW 52 [format "clock balance on global-route wires: spread %.3f ns" [clock_spread clk]]
 }
 
 # The resizer estimates the nets that it changes only once parasitics have been estimated in the
@@ -125,7 +129,7 @@ if {$clock_steps} {
 utl::info FLW 55 "$reestimated nets changed by the clock steps estimated from placement"
 report_repair "placement estimates under the SPEF"
 
-if {!$clock_steps} {
+if {!$first_round} {
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach src [get_property $clock sources] { lappend clock_ports [get_full_name $src] }
@@ -164,7 +168,7 @@ if {!$clock_steps} {
   utl::info FLW 57 "$port_buffers input ports buffered"
 }
 
-set slew_margin [lindex $route_repair_slew_margins [expr {$clock_steps ? 0 : 1}]]
+set slew_margin [lindex $route_repair_slew_margins [expr {$first_round ? 0 : 1}]]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 report_repair "slew repaired"
 repair_timing -setup -setup_margin $route_repair_setup_margin -repair_tns 100 -max_passes $eco_passes \
