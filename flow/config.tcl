@@ -139,8 +139,11 @@ set route_repair_hold_margin 0.2
 # Slew and capacitance margins of that repair, in percent of the limit, for its first and second
 # rounds. Over the 2,410 nets of route-8 with more than 50 fF, sign-off's extraction at ss summed 11.5%
 # more capacitance than the second global route's SPEF that the second round reads (6.5% over all
-# 25,696 nets above 5 fF), so the second round keeps 20% in hand.
-set route_repair_slew_margins {10 20}
+# 25,696 nets above 5 fF). A second round at 20% (run route-10) resized 612 cells for slew against
+# 127 at 10% (route-9) and 1,096 for setup against 781; its third global route overflowed 1,330
+# times against 284, and its detailed routing still had 430 violations after 17 iterations. So both
+# rounds keep 10%.
+set route_repair_slew_margins {10 10}
 # Input ports whose loads see more slew than this at ss, in ns, get a buffer at the port in the second
 # round ahead of the slew repair, which then buffers the wire from it: the resizer leaves nets driven
 # by a port alone. test_mode, which the scan logic added after synthesis, drove its eight loads 1.8 mm
