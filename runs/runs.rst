@@ -159,3 +159,33 @@ global routing, and the DRC count that of detailed routing.
      - 0
      - 94,105
      - route-8.rst
+   * - route-9
+     - route-8's second global route; second repair round and third global route (42dac60), 8 threads
+     - GDS, whole sign-off (OPEN)
+     - -1.082 (signoff); -0.353 on the second round's own figures; -1.145 at the third global route with diodes
+     - -55.0 (signoff)
+     - met / met (signoff)
+     - 284 third route
+     - 0
+     - 94,105
+     - route-9.rst
+   * - route-10
+     - route-8's second global route; second round at 20% slew margin, buffer on test_mode (6102eb3), 8 threads
+     - detailed routing, stopped at 430 violations after 17 iterations
+     - -0.353 on the second round's own figures; -1.295 at the third global route with diodes
+     - -3.0 (second round)
+     - +0.560 / +0.200 (second round)
+     - 1,330 third route
+     - 430 (stopped)
+     - 94,105
+     - route-10.rst
+   * - route-11
+     - as route-10, with clock sizing and splitting in the second round (86793f0), 8 threads
+     - detailed routing, stopped at 236 violations after 14 iterations
+     - -0.353 on the second round's own figures; -1.123 at the third global route with diodes
+     - -3.1 (second round)
+     - +0.560 / +0.200 (second round)
+     - 792 third route
+     - 236 (stopped)
+     - 94,105
+     - route-11.rst

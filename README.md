@@ -120,7 +120,7 @@ under `build/kit/`.
 |---|---|
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutants checks, the clock gating check, the model's tests, the flow through placement, the early sign-off check and the floorplan check (a floorplan miss listed in `signoff/pending` as `floorplan_NAME` is printed as OPEN and does not fail the run) |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/mme_engine/` |
-| `make gds` | the rest of the flow: scan stitching, clock tree and repair, global routing, clock sizing and splitting with slew, setup and hold repair on the global route's parasitics (`flow/route_repair.tcl`), global routing again (resistance-aware) with three rounds of antenna diodes, detailed routing, fill, netlist, SPEF and GDS |
+| `make gds` | the rest of the flow: scan stitching, clock tree and repair, global routing, clock sizing and splitting with slew, setup and hold repair on the global route's parasitics (`flow/route_repair.tcl`), global routing again (resistance-aware) with three rounds of antenna diodes, a second round of that repair on the second route's parasitics (clock sizing and splitting, a buffer on each input port that drives far loads alone, slew, setup and hold), a third global route with its own antenna rounds, detailed routing, fill, netlist, SPEF and GDS |
 | `make eco`, then `make gds FINAL_SOURCE=route_eco` | the optional ECO on the extracted routing (the same repair, then routing again); its rerouting has not converged on this design (run route-5), so it is out of the default flow |
 | `make signoff` | everything through the GDS, then the whole `signoff run signoff/mme_engine.toml --record` and `make checks` (outside CI, several hours) |
 | `make handoff` | abstract LEF, a Liberty model at each corner, netlist, GDS and SDCs for chip integration, with a manifest |
