@@ -150,10 +150,12 @@ set route_repair_slew_margins {10 10}
 # away without a buffer (4.34 ns at ss at sign-off of route-8).
 set route_repair_port_slew 0.6
 set route_repair_port_buffer sky130_fd_sc_hd__buf_8
-# Clock drivers are sized and slow clock nets split again in the second round, on the second global
-# route's clock wires (eco_clock_slew at ss). Route-8's routed layout read over 150 ps at tt on 119
-# clock pins of 18 nets, most of them sized or split in the first round on the first route's wires.
-set route_repair2_clock_split 1
+# Clock drivers may be sized and slow clock nets split again in the second round, on the second
+# global route's clock wires (eco_clock_slew at ss). Route-8's routed layout read over 150 ps at tt on
+# 119 clock pins of 18 nets. With the step on (runs route-11 and route-12: 5 drivers sized, 19 nets
+# split with 21 buffers), route-12's sign-off read 353 ps on 89 pins against route-9's 265 ps on 85
+# without it, so it is off.
+set route_repair2_clock_split 0
 set eco_passes 50
 set eco_buffer_percent 5
 # slew at clock sinks at ss for the clock drivers' sizing; sign-off's limit is 150 ps at tt
