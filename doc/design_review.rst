@@ -111,8 +111,11 @@ run".
        overflowed 250 times at global routing and its detailed routing
        converged to no violations in 17 iterations. Closed by run route-3,
        and again by route-4 (12 iterations), route-5 (16 iterations),
-       route-6 (14 iterations) and route-7 (20 iterations, with 4,254
-       antenna diodes) from the same floorplan.
+       route-6 (14 iterations), route-7 (20 iterations, with 4,254
+       antenna diodes), route-8 (14), route-9 (17, with 5,790 diodes) and
+       route-12 (15) from the same floorplan. Route-10 and route-11, with
+       five times as many cells resized for slew in the second repair
+       round, did not converge (stopped at 430 and 236 violations).
    * - R10
      - A half select at the channel mouth left dout wires up to 364 um,
        over the macro's 27.6 fF output limit on up to 24 bits a macro, and
@@ -130,8 +133,9 @@ run".
        on wires that the router took round the select rows, and route-5's
        finds them again (up to 61 fF at ff). Route-6's repair on the global
        route's parasitics left them too (up to 75.8 fF at tt and 66.5 fF at
-       ff on u_bank_3.u_half_0), and route-7's too (up to 99.1 fF at ss on
-       u_bank_0.u_half_0 dout0[6]), so R10 stays open.
+       ff on u_bank_3.u_half_0), route-7's too (up to 99.1 fF at ss on
+       u_bank_0.u_half_0 dout0[6]), and route-9's (11 pins, up to 77.1 fF
+       at ss on u_bank_3.u_half_0 dout0[25]), so R10 stays open.
    * - S1
      - The speed word was in 2^-16 turn per step, which is 15.3 Hz steps at
        1 MS/s. A 100 Hz machine ran at 106.8 Hz.

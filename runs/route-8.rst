@@ -81,6 +81,12 @@ The worst setup path runs from ``u_lane_array.g_term[1].direct_high`` through a 
 placement estimates left small. Hold is met at ff and tt and misses at ss by 12.5 ps on two SRAM
 ``din0`` pins.
 
+Own checks on the routed layout (``make -k checks`` from a worktree of 0db65a2): scan shift passes
+(9 chains, 3,833 flops); skew 1.200 ns at ss with the SPEF, fail, and 0.493 ns at ff, pass (by
+hand); idle power 18.3% (3.002 mW halted against 16.437 mW), fail; store, the reset check on the
+synthesized netlist, clock gating and the floorplan check (11 of 11) pass; the reset check on RTL
+cannot run in Icarus 13 (listed as before).
+
 What the run says
 -----------------
 

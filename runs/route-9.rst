@@ -123,6 +123,12 @@ lane ``term_high`` 36 and ``term_low`` 13, ``u_newton.torque`` 23, ``u_newton`` 
 9, and 20 others (read from sign-off's endpoint table). They are spread over the datapath, so no
 single exception or local fix removes them.
 
+Own checks on the routed layout (``make -k checks`` from a worktree of 42dac60): scan shift passes
+(9 chains, 3,833 flops); skew 1.312 ns at ss with the SPEF, fail, and 0.479 ns at ff, pass (by
+hand); idle power 18.2% (2.987 mW halted against 16.453 mW), fail; store, the reset check on the
+synthesized netlist, clock gating and the floorplan check (11 of 11) pass; the reset check on RTL
+cannot run in Icarus 13.
+
 What the run says
 -----------------
 

@@ -7,20 +7,23 @@ Newton iteration on harmonic flux maps held in SRAM, and returns the three phase
 torque. It is one flat block on sky130hd at 80 MHz, with eight 256x32 SRAM macros in two columns and
 the logic in the strip between them.
 
-![routed layout of run route-8: two columns of four SRAM macros, logic in the centre strip](runs/route-8.png)
+![routed layout of run route-9: two columns of four SRAM macros, logic in the centre strip](runs/route-9.png)
 
 **Status: not signed off.** RTL, testbench, constraints and the own flow from synthesis to GDS are in.
-Run route-7 times the placement estimates of signal wires at 1.5 times the kit's figures (what the
+The flow times the placement estimates of signal wires at 1.5 times the kit's figures (what the
 global route bears out), repairs clocks, slew, setup and hold on the first global route's
 parasitics with every net that the repair makes estimated, routes the repaired placement globally
-again with three rounds of antenna diodes, and routes it in detail once, clean. Its GDS went through
-a whole sign-off run: SIGNOFF OPEN, 25 checks passing (drc, lvs, routing, gatesim, equiv among them),
-with setup (-0.995 ns, 201 endpoints), hold (-0.194 ns), slew, clock slew and port skew, and 72
-antenna nets open and listed. Against route-6 that is setup from -3.36 to -0.995 ns and antennas from
-709 to 72; port skew got worse (0.566 to 0.787 ns). Run route-8 repeats route-7 from its first
-global route with a 0.2 ns hold margin in the repair: sign-off reads setup -0.986 ns (238 endpoints),
-hold -0.0125 ns at ss on 2 endpoints and met at ff, 876 slew misses, port skew 0.667 ns and 75
-antenna nets (SIGNOFF OPEN, 25 passing). The ECO on the extracted routing is out of the
+again with three rounds of antenna diodes, repairs again on that route's parasitics, routes a third
+time with its own diodes, and routes in detail once. Run route-9 is the reference layout, made by
+the flow of 42dac60; the flow has since added a buffer on input ports that drive far loads alone
+(test_mode), which ran in routes 10 to 12 but in no complete run without their other changes. Route-9's GDS
+went through a whole sign-off run, SIGNOFF OPEN with 25 checks passing (drc, lvs, routing, gatesim,
+equiv among them) and hold met in every mode and corner; setup (-1.082 ns, 229 endpoints, TNS
+-55.0 ns), slew, clock slew and port skew, and 54 antenna nets are open and listed. Route-8, with one
+repair round, read -0.986 ns (TNS -76.1 ns), -0.0125 ns of hold and 75 antenna nets; route-7 read
+-0.995 ns and -0.194 ns of hold; route-6 read -3.36 ns. The remaining setup misses are spread over
+the datapath (u_basis, the Newton residual, slopes and torque, the lane terms) and the worst is a
+path of logic depth, so sizing on the layout does not close them. The ECO on the extracted routing is out of the
 default flow, since its rerouting did not converge. **RTL freeze is declared at 1e5a7c0.** It
 differs from the first freeze (32ef791) only by the six- and seven-lane branches, which the
 requirements allow and which had stopped elaboration before. The eight-lane netlist is the same
@@ -36,45 +39,58 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
 
 | target (the specification's limit) | measured | source | status |
 |---|---|---|---|
-| core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | routed, sign-off reads -0.986 ns (TNS -76.1 ns, 238 of 12,014 endpoints); route-7 read -0.995 ns (TNS -58.1 ns, 201), and -0.552 ns on its layout routed without antenna diodes; route-6 read -3.36 ns | run route-8 | open |
-| hold at ss and ff, 50 ps uncertainty | routed, sign-off reads -0.0125 ns at ss on 2 endpoints (SRAM din0) and met at ff; route-7 read -0.194 ns at ss on 40 and -0.105 ns at ff on 36 | run route-8 | open |
+| core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | routed, sign-off reads -1.082 ns (TNS -55.0 ns, 229 of 12,014 endpoints); route-8 read -0.986 ns (TNS -76.1 ns, 238), route-7 -0.995 ns, route-6 -3.36 ns | run route-9 | open |
+| hold at ss and ff, 50 ps uncertainty | routed, sign-off meets hold in every mode at ss, tt and ff; route-8 read -0.0125 ns at ss on 2 endpoints, route-7 -0.194 / -0.105 ns | run route-9 | met on route-9 |
 | APB 40 MHz asynchronous, scan shift 20 MHz | constrained in the func, shift and capture SDCs; `signoff --early` on route-3's placement passes sdc 30/30, constrained 26/26, exceptions 3/3 | commit 3dbdb3f | met in constraints and crossings (sign-off passes constrained, exceptions, sdc and crossings on route-3) |
-| full scan, nine chains, none on two clocks or ending on a synchroniser | 8 clk chains of 468 or 469 flops and a pclk chain of 88; shift simulation passes on route-7's routed netlist (3,833 flops) | run route-7, `make check-scan` | met on route-7 |
+| full scan, nine chains, none on two clocks or ending on a synchroniser | 8 clk chains of 468 or 469 flops and a pclk chain of 88; shift simulation passes on route-9's routed netlist (3,833 flops) | run route-9, `make check-scan` | met on route-9 |
 | clock gating | 2 root gates and the leaf gates from synthesis; the gated branches stay quiet outside steps and table accesses (`make check-gating`) | commit 0ee8dda | met |
 | Newton iteration within 20 cycles | 20 (24 and 22 with six and seven lanes, within their scaled bounds) | bench, commits 32ef791 and 1e5a7c0 (`make bench-lanes`) | met |
 | step within 80 cycles | 73 (three iterations; 87 and 80 with six and seven lanes) | bench, commits 32ef791 and 1e5a7c0 (`make bench-lanes`) | met |
 | outputs bit-exact to the reference model | 400-step workload, 20 vector cases and 5 solver cases bit-exact | bench, commit 32ef791 | met |
 | coverage 90% of lines and branches | 99.8% of lines, 99.1% of branches | signoff coverage in CI | met |
-| idle power at most 15% of full load | 18.1% on route-7's routed netlist and SPEF (2.947 mW halted, 16.311 mW at full load); route-6 read 17.4%; outside the clock, most of the halted standard-cell power is in hold buffers and in the stream inputs' long-wire buffers, which the bench toggles with random data while valid is low | run route-7, `make check-power` | open |
-| core-domain skew within 0.6 ns, SRAM clk0 pins included | routed, the own check reads 1.314 ns at ss and 0.524 ns at ff with the SPEF (route-6 1.103 ns at ss); sign-off reads port register skew of 0.787 ns on 165 of 3,745 and clock-pin slew of 245 ps at tt on 85 pins | run route-7 | open |
+| idle power at most 15% of full load | 18.2% on route-9's routed netlist and SPEF (2.987 mW halted, 16.453 mW at full load); route-8 read 18.3%, route-7 18.1%; outside the clock, most of the halted standard-cell power is in hold buffers and in the stream inputs' long-wire buffers, which the bench toggles with random data while valid is low | run route-9, `make check-power` | open |
+| core-domain skew within 0.6 ns, SRAM clk0 pins included | routed, the own check reads 1.312 ns at ss and 0.479 ns at ff with the SPEF (route-8 1.200 and 0.493 ns); sign-off reads port register skew of 0.728 ns on 157 of 3,745 and clock-pin slew of 265 ps at tt on 85 pins | run route-9 | open |
 | aspect ratio 1.0 to 1.3 at 46% utilization | core 1,643.12 x 1,816.96 um, aspect 1.106, utilization 43.8% and strip density 50.6% at placement (46% with the routed cell area of route-1) | run route-3 placement | met |
 | pin sides (streams west, results east, APB and trigger south, test north) | 266 signal pins on their planned edges | run route-3 placement | met |
-| signals on met1 to met4, grid on met4 and met5 | detailed routing on met1 to met4 with no violations in 14 iterations; sign-off routing, drc and lvs pass; 75 nets over the antenna ratio after 4,234 diodes (route-7: 72 after 4,254, 691 without diodes) | run route-8 | open (antennas) |
+| signals on met1 to met4, grid on met4 and met5 | detailed routing on met1 to met4 with no violations in 17 iterations; sign-off routing, drc and lvs pass; 54 nets over the antenna ratio after 5,790 diodes (route-8: 75; route-7 without diodes: 691) | run route-9 | open (antennas) |
 | static IR drop 3% per rail at 8 mW per macro | 0.11% (1.7 mV) | run route-1 sign-off | met on route-1 |
 | store of 2,048 words, no 512x32 macro | 8 x 256x32, 2,048 words | checks/store_check.py on the synthesized netlist | met |
 | planned size about 37,000 instances (sign-off allows 1.5 x 74,000 synthesized) | 94,105 cells after synthesis with LANES = 8 | commit 32ef791 | over the plan, within sign-off's bar |
 
 ## Open items
 
-- Setup after routing: route-7 reads -0.995 ns at sign-off, on a net that the repair at global route
-  did not buffer (a `clkinv_4` on 393 fF). The antenna diodes cost about 0.44 ns (-0.552 ns
-  without them), and no repair follows them. See `runs/route-7.rst`.
-- Hold: with a 0.2 ns margin in the repair at global route, route-8 reads -0.0125 ns at ss on two
-  SRAM `din0` pins (from the table write data) and meets hold at ff; route-7, with 0.05 ns, read
-  -0.194 ns at ss and -0.105 ns at ff. See `runs/route-8.rst`.
+- Setup after routing: route-9 reads -1.082 ns at sign-off (229 endpoints, TNS -55.0 ns). The
+  worst path runs from the Newton weights to the torque register through 11.5 ns of logic with no
+  stage over 0.7 ns, and the failing endpoints are spread over `u_basis`, the Newton residual,
+  slopes and torque and the lane terms: a gap of logic depth that the repair rounds cannot size
+  away (RSZ-0062 in both rounds). Closing it needs a change of RTL or synthesis, which the freeze
+  leaves for a reason from this report. See `runs/route-9.rst`.
+- Run to run, the routers can send a single net far out of its way: in route-12, `net5723`
+  (a `buf_6` to six loads within 210 um) was routed out to the west edge of the die, 0.44 pF
+  against 0.05 pF in route-9, and setup at the final stage read -1.424 ns against -0.832 ns. The
+  flow has no check for such detours yet. See `runs/route-12.rst`.
+- Slew: 934 pins over 0.75 ns at ss on route-9. The worst is test_mode, which the scan logic added
+  after synthesis without a buffer (1.8 mm; the second round now buffers such ports, route-12),
+  and most of the rest sit on the repair's long-wire buffers, whose routed wires load them more than
+  its estimates; SRAM `dout` pins drive up to 77 fF against 27.6 fF.
+- A wider slew margin in the second repair round (20%, runs route-10 and route-11) left a strip
+  that the detailed router could not clear (430 and 236 violations when stopped).
+- Hold is met at sign-off on route-9 in every mode and corner, with a 0.2 ns margin in both repair
+  rounds.
 - The ECO on the extracted routing (`make eco`) is out of the default flow: kept routed wires broke
   its rerouting twice and routing every net again from the guides did not converge (route-5). A
   sizing-only repair on route-6's extraction reached -0.81 ns with 550 resized cells, but its
   3,229 rerouted nets took the router to 566,927 violations within one iteration, so the last
   violations are not fixed on the routed database (`runs/route-7.rst`).
-- Clock slew (245 ps at tt on 85 pins) and port skew (0.787 ns) come from long routed clock wires,
-  and the own skew check reads 1.314 ns at ss. The clock balance on global-route wires diverged
-  (1.715 to 2.039 ns in two rounds) and is off.
-- Antennas: 72 nets after three rounds of diodes on the second global route's guides (13 on the
-  guides). Diodes on the detailed routing stopped the router (DRT-1231), and diodes on a global
-  route read back from a database stopped the global router (GRT-0183).
-- The DRC deck finds nothing on route-6's and route-7's GDS: swapping and2_0 for and2_1 removed the npc.2 finding of routes 3 and 5.
-- Idle power is 18.1% against 15%. Halted, route-6's clock tree took 1.10 mW, hold buffers 0.45 mW
+- Clock slew (265 ps at tt on 85 pins) and port skew (0.728 ns) come from long routed clock wires,
+  and the own skew check reads 1.312 ns at ss (route-9). The clock balance on global-route wires
+  diverged (1.715 to 2.039 ns in two rounds) and is off.
+- Antennas: 54 nets after three rounds of diodes on each of the second and third global routes
+  (3 left on the third route's guides). Diodes on the detailed routing stopped the router
+  (DRT-1231), and diodes on a global route read back from a database stopped the global router
+  (GRT-0183).
+- The DRC deck finds nothing on the GDS of routes 6 to 9: swapping and2_0 for and2_1 removed the npc.2 finding of routes 3 and 5.
+- Idle power is 18.2% against 15% (route-9). Halted, route-6's clock tree took 1.10 mW, hold buffers 0.45 mW
   and the stream inputs' `buf_16` long-wire buffers 0.40 mW; those inputs cross the west column
   as the floorplan plans and toggle with the bench's random data while valid is low.
 - The reset check on RTL cannot run in Icarus 13 (an assignment to an array slice in
@@ -120,7 +136,7 @@ under `build/kit/`.
 |---|---|
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutants checks, the clock gating check, the model's tests, the flow through placement, the early sign-off check and the floorplan check (a floorplan miss listed in `signoff/pending` as `floorplan_NAME` is printed as OPEN and does not fail the run) |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/mme_engine/` |
-| `make gds` | the rest of the flow: scan stitching, clock tree and repair, global routing, clock sizing and splitting with slew, setup and hold repair on the global route's parasitics (`flow/route_repair.tcl`), global routing again (resistance-aware) with three rounds of antenna diodes, a second round of that repair on the second route's parasitics (clock sizing and splitting, a buffer on each input port that drives far loads alone, slew, setup and hold), a third global route with its own antenna rounds, detailed routing, fill, netlist, SPEF and GDS |
+| `make gds` | the rest of the flow: scan stitching, clock tree and repair, global routing, clock sizing and splitting with slew, setup and hold repair on the global route's parasitics (`flow/route_repair.tcl`), global routing again (resistance-aware) with three rounds of antenna diodes, a second round of that repair on the second route's parasitics (a buffer on each input port that drives far loads alone, slew, setup and hold; clock sizing and splitting there is off), a third global route with its own antenna rounds, detailed routing, fill, netlist, SPEF and GDS |
 | `make eco`, then `make gds FINAL_SOURCE=route_eco` | the optional ECO on the extracted routing (the same repair, then routing again); its rerouting has not converged on this design (run route-5), so it is out of the default flow |
 | `make signoff` | everything through the GDS, then the whole `signoff run signoff/mme_engine.toml --record` and `make checks` (outside CI, several hours) |
 | `make handoff` | abstract LEF, a Liberty model at each corner, netlist, GDS and SDCs for chip integration, with a manifest |
