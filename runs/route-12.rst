@@ -43,3 +43,61 @@ the ``nand2_1`` after it takes 1.31 ns. The cells sit where they sat in route-9;
 went out of its way, and the third global route's own estimate already showed the path (-1.773 ns).
 What sent it there was not found in this session.
 
+
+Sign-off
+--------
+
+``signoff run signoff/mme_engine.toml --record`` at 12 cores from a clone of f0f1c0f (route-9's
+record; sign-off reads the build outputs, the configuration and the pending list, which are
+route-8's there). It ended in SIGNOFF OPEN with 25 checks passing, drc and lvs among them;
+slack, electrical, clocks and antenna are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - route-9
+     - route-12
+   * - setup WNS at ss in func, failing endpoints, TNS
+     - -1.082 ns, 229, -55.0 ns
+     - -1.861 ns, 352, -175.3 ns
+   * - hold
+     - met
+     - met
+   * - slew misses at ss / capacitance misses at ss
+     - 934 / 11
+     - 979 / 17
+   * - clock-pin slew at tt
+     - 265 ps, 85 pins
+     - 353 ps, 89 pins
+   * - port register skew at ss
+     - 0.728 ns, 157
+     - 0.793 ns, 141
+   * - antenna nets
+     - 54 (worst ratio 1,738)
+     - 51 (worst ratio 624)
+   * - DRC deck findings
+     - none
+     - none
+
+.. code-block:: text
+
+   fail setup/func/ss_100C_1v60: -1.8611 ns, u_basis.chain_c[14]$_DFFE_PN0P_/Q to
+        u_basis.terms[31]$_DFFE_PN0P_/D; 352 of 12014 endpoints miss, by 175.3 ns in all
+   fail slew/func/ss_100C_1v60: 979 pins over; worst _091959_/A2 2.842 ns (at most 0.75)
+   fail capacitance/func/ss_100C_1v60: 17 pins over; worst _088290_/Y 374 fF (at most 209.7)
+   fail port_skew/func/ss_100C_1v60/clk: 0.79287 ns (at most 0.5); 141 of 3745 port registers over
+   fail slew/func/tt_025C_1v80: 352.85 ps (at most 150), u_output.cycle[1]$_DFF_PN0_/CLK; 89 of 3833 pins over
+   51 nets break an antenna rule (worst ratio 624.39 on met3)
+   PASS  drc          3 of 3 items passed
+
+test_mode no longer shows among the worst slews. The worst slew and the worst path are on the
+detoured net's fan-out.
+
+What the run says
+-----------------
+
+The buffer on test_mode did its job, and the second round's clock sizing and splitting did not
+lower clock-pin slew at sign-off (353 ps on 89 pins against 265 ps on 85), so that step is off again
+(e8d1c67). The run's setup loss comes from nets that the routers took far out of their way; that
+the flow change caused the detour is neither shown nor ruled out by one run.

@@ -189,3 +189,13 @@ global routing, and the DRC count that of detailed routing.
      - 236 (stopped)
      - 94,105
      - route-11.rst
+   * - route-12
+     - route-8's second global route; second round at 10% with the buffer on test_mode and clock sizing and splitting (be6f315), 8 threads
+     - GDS, whole sign-off (OPEN)
+     - -1.861 (signoff); -0.353 on the second round's own figures; -1.773 at the third global route with diodes
+     - -175.3 (signoff)
+     - met / met (signoff)
+     - 262 third route
+     - 0
+     - 94,105
+     - route-12.rst

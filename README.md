@@ -67,7 +67,8 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
   leaves for a reason from this report. See `runs/route-9.rst`.
 - Run to run, the routers can send a single net far out of its way: in route-12, `net5723`
   (a `buf_6` to six loads within 210 um) was routed out to the west edge of the die, 0.44 pF
-  against 0.05 pF in route-9, and setup at the final stage read -1.424 ns against -0.832 ns. The
+  against 0.05 pF in route-9, and setup at the final stage read -1.424 ns against -0.832 ns (sign-off:
+  -1.861 against -1.082 ns). The
   flow has no check for such detours yet. See `runs/route-12.rst`.
 - Slew: 934 pins over 0.75 ns at ss on route-9. The worst is test_mode, which the scan logic added
   after synthesis without a buffer (1.8 mm; the second round now buffers such ports, route-12),
