@@ -41,7 +41,7 @@ to 593 um and y = 1,389 to 1,595 um (0.05 pF of wire at ss in the flow's extract
 they reach from x = 3.9 um, the die's west edge, to 714 um and up to y = 1,802 um (0.44 pF), and
 the ``nand2_1`` after it takes 1.31 ns. The cells sit where they sat in route-9; the route itself
 went out of its way, and the third global route's own estimate already showed the path (-1.773 ns).
-What sent it there was not found in this session.
+What sent it there has not been found.
 
 
 Sign-off
