@@ -219,7 +219,7 @@ SKEW_ODB ?= $(BUILD)/final.odb
 SKEW_SPEF ?= $(FINAL_SPEF)
 CHECK_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
 
-.PHONY: checks check-store check-store-final check-xreset check-xreset-rtl check-scan check-skew check-power check-gating check-floorplan-final check-detour bench-lanes check-same-synth
+.PHONY: checks check-store check-store-final check-xreset check-xreset-rtl check-scan check-skew check-power power-sources check-gating check-floorplan-final check-detour bench-lanes check-same-synth
 
 checks: check-store check-xreset check-xreset-rtl check-gating check-scan check-skew check-power check-floorplan-final check-detour
 
@@ -257,6 +257,12 @@ check-skew: $(SKEW_ODB) $(SKEW_SPEF) checks/clock_skew.tcl constraints/func.sdc
 check-power: $(FINAL_NETLIST) $(FINAL_SPEF) checks/idle_power.py checks/power_window.sv checks/cell_models.py
 	mkdir -p $(LOGS)
 	python3 checks/idle_power.py --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) | tee $(LOGS)/check_power.log
+
+# power of the repair's buffers by the port or register that feeds them, from check-power's reports
+POWER_WORK := build/checks/idle_power/$(basename $(notdir $(FINAL_NETLIST)))
+power-sources: $(BUILD)/final.odb scripts/power_by_source.py
+	$(CHECK_OPENROAD) -python scripts/power_by_source.py $(BUILD)/final.odb \
+	  $(POWER_WORK)/power_workload_instances.rpt $(POWER_WORK)/power_halted_instances.rpt | tee $(LOGS)/power_sources.log
 
 # floorplan, routing layers and scan chains of the final layout
 check-floorplan-final: $(BUILD)/final.odb scripts/check_floorplan.py

@@ -142,7 +142,8 @@ def power(netlist_path, top, spef, activity, scope, libraries, sdc, work, name, 
     if spef:
         script += ["set_propagated_clock [all_clocks]", f"read_spef {spef}"]
     script += [f"read_saif -scope {scope} {activity}", "report_activity_annotation",
-               "report_power -digits 6", "exit"]
+               "report_power -digits 6",
+               f"report_power -instances [get_cells *] -digits 6 > {work / f'power_{name}_instances.rpt'}", "exit"]
     tcl = work / f"power_{name}.tcl"
     tcl.write_text("\n".join(script) + "\n")
     log = work / f"power_{name}.log"

@@ -136,3 +136,32 @@ The second round met hold in every mode and corner at sign-off, took the TNS fro
 and the antenna nets from 75 to 54, but the worst path got worse (-1.082 against -0.986 ns): a
 logic-depth path from the Newton weights to the torque register that sizing does not shorten. Slew
 misses and port skew rose; the worst slew is still test_mode's unbuffered net.
+
+Halted power by source
+----------------------
+
+The standard-cell power of ``make check-power`` on route-9 was split by instance: the check's own
+OpenSTA scripts for the two runs, with ``report_power -instances`` added (the check now writes these
+reports), then ``scripts/power_by_source.py`` (``make power-sources``), which groups the repair's
+buffers by the port or register that feeds them. The stream inputs' buffers take 1.155 mW of the 2.987 mW halted, the same in both
+runs, because the bench drives random data on ``voltage_data`` and ``angle_data`` in every cycle in
+which valid is low.
+
+.. code-block:: text
+
+   buffers  workload (mW)  halted (mW)  kind, source
+        54          0.394        0.394  wire, port voltage_data[*]
+        48          0.373        0.373  wire, port angle_data[*]
+       102          0.237        0.237  hold, port voltage_data[*]
+        47          0.151        0.150  hold, port angle_data[*]
+       128          0.003        0.083  wire, u_regs.table_write_data[*]
+
+The pins of both streams sit on the west edge in front of the SRAM channels and the bank gap
+(``voltage_data`` at y 478 to 1,400 um, ``angle_data`` at 902 to 944 um), and their capture
+registers (``voltage_held``, ``angle_held``) sit in the strip (x 491 to 993 um). Each input bit
+therefore crosses the west column through a ``buf_16`` long-wire buffer before it reaches its
+register, and toggles it whether or not it is taken. With those registers at the west end of their
+channel, the long wires would carry only taken values. Without the 0.767 mW of long-wire buffers
+the ratio would read 2.220 / 15.687 mW = 14.2%, and without the hold buffers too, 12.0%. This is
+arithmetic on route-9's reports, not a run: moving the registers changes the clock tree and the
+hold repair, and neither has been placed or routed.

@@ -106,9 +106,13 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
   guides instead of the wires (149 nets against 48), and the router then refused the guides that
   followed (DRT-0352).
 - The DRC deck finds nothing on the GDS of routes 6 to 9: swapping and2_0 for and2_1 removed the npc.2 finding of routes 3 and 5.
-- Idle power is 18.2% against 15% (route-9). Halted, route-6's clock tree took 1.10 mW, hold buffers 0.45 mW
-  and the stream inputs' `buf_16` long-wire buffers 0.40 mW; those inputs cross the west column
-  as the floorplan plans and toggle with the bench's random data while valid is low.
+- Idle power is 18.2% against 15% (route-9). Of the 2.987 mW halted, 1.155 mW is in the repair's
+  buffers on the stream inputs (0.767 mW of `buf_16` long-wire buffers and 0.388 mW of hold
+  buffers), which toggle with the bench's random data in every cycle in which valid is low
+  (`make power-sources`). The capture registers sit in the strip, so each input bit crosses the
+  west column before it reaches one. With the registers at the west end of their channel, the
+  long wires would carry only taken values (14.2% by arithmetic on route-9's reports, not yet run).
+  See `runs/route-9.rst`.
 - Icarus 13 cannot read an assignment to an array slice in the Newton unit, so the reset check on
   RTL simulates the RTL as Yosys elaborates it (`read_slang`, `proc`). It passes there and on the
   netlist. That elaboration turns an `if` into a mux, so an unknown condition gives X where an RTL
@@ -159,6 +163,7 @@ under `build/kit/`.
 | `make signoff` | everything through the GDS, then the whole `signoff run signoff/mme_engine.toml --record` and `make checks` (outside CI, several hours) |
 | `make handoff` | abstract LEF, a Liberty model at each corner, netlist, GDS and SDCs for chip integration, with a manifest |
 | `make checks` | the own checks on the final netlist and database |
+| `make power-sources` | after `make check-power`, the power of the repair's buffers grouped by the port or register that feeds them |
 | `make bench-lanes [BENCH_LANES="6 7 8"]` | the bench's nine runs at other lane counts, with `LANES` changed in a copy of the package |
 | `make synth-lanes SYNTH_LANES=6 BUILD=build/lanes6` | trial synthesis at another lane count in a folder of its own |
 | `make check-same-synth REFERENCE_SYNTH=NETLIST` | the synthesized netlist against another one, equal up to instance names |
