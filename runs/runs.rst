@@ -249,3 +249,33 @@ global routing, and the DRC count that of detailed routing.
      - n/a
      - 94,105
      - route-18.rst
+   * - route-19
+     - route-9's flow with a buffer at the strip end of each SRAM channel for the write data (bf91b97), stages before placement copied from route-9, 6 threads
+     - detailed routing, stopped by a machine restart
+     - -1.690 (third global route)
+     - -203.5 (third global route)
+     - n/a
+     - 149
+     - n/a
+     - 94,105
+     - route-19.rst
+   * - route-20
+     - route-19's flow with the stream-input registers moved beside their pins (1dd7709), 4 threads
+     - first repair, stopped by a machine restart
+     - -2.467 (first global route)
+     - -656.5 (first global route)
+     - n/a
+     - 23
+     - n/a
+     - 94,105
+     - route-20.rst
+   * - signoff-1
+     - clean checkout of 092098b, ``make signoff``, 8 threads
+     - detailed routing, stopped by a machine restart
+     - -1.702 (third global route)
+     - -271.0 (third global route)
+     - n/a
+     - 608
+     - n/a
+     - 94,105
+     - signoff-1.rst

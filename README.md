@@ -111,8 +111,11 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
   buffers), which toggle with the bench's random data in every cycle in which valid is low
   (`make power-sources`). The capture registers sit in the strip, so each input bit crosses the
   west column before it reaches one. With the registers at the west end of their channel, the
-  long wires would carry only taken values (14.2% by arithmetic on route-9's reports, not yet run).
-  See `runs/route-9.rst`.
+  long wires would carry only taken values (14.2% by arithmetic on route-9's reports). Run route-20
+  moved the 80 registers beside their pins and read 0.6 ns worse at the clock tree and 250 ns more
+  TNS at the first global route, since the column crossing moves into the register-to-strip paths;
+  it was stopped by a machine restart before its power was measured, and the stage is not in the
+  flow. See `runs/route-9.rst` and `runs/route-20.rst`.
 - Icarus 13 cannot read an assignment to an array slice in the Newton unit, so the reset check on
   RTL simulates the RTL as Yosys elaborates it (`read_slang`, `proc`). It passes there and on the
   netlist. That elaboration turns an `if` into a mux, so an unknown condition gives X where an RTL
