@@ -98,8 +98,22 @@ if {!$repair && $route_antenna_rounds > 0} {
       lappend held $inst
     }
   }
+  # The router places its diodes beside held cells without their padding (run signoff-2 stopped on
+  # two diodes abutting a tie cell), so a site on each side of every tie cell is blocked while it runs.
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set tie_blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tie_cell} {
+      set b [$inst getBBox]
+      lappend tie_blocks [odb::dbBlockage_create $block [expr {[$b xMin] - $site_width}] [$b yMin] [$b xMin] [$b yMax]]
+      lappend tie_blocks [odb::dbBlockage_create $block [$b xMax] [$b yMin] [expr {[$b xMax] + $site_width}] [$b yMax]]
+    }
+  }
+  utl::info FLW 97 "[llength $tie_blocks] placement blockages beside tie cells during the antenna repair"
   repair_antennas $antenna_diode -iterations $route_antenna_rounds -ratio_margin $antenna_ratio_margin \
     -allow_congestion
+  foreach blockage $tie_blocks { odb::dbBlockage_destroy $blockage }
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
