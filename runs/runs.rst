@@ -279,3 +279,33 @@ global routing, and the DRC count that of detailed routing.
      - n/a
      - 94,105
      - signoff-1.rst
+   * - signoff-2
+     - clean checkout of da02f4d (store buffers), ``make signoff``, 8 threads
+     - second global route, stopped by check_placement (diodes against a tie cell's padding)
+     - -1.957 (first global route)
+     - -490.0 (first global route)
+     - n/a
+     - 8 (first), 13 (second)
+     - n/a
+     - 94,105
+     - signoff-2.rst
+   * - signoff-3
+     - clean checkout of 9148b6c, ``make signoff``, 6 threads
+     - GDS, sign-off (SIGNOFF FAIL) and the own checks
+     - -1.108 (sign-off)
+     - -13.75 (sign-off)
+     - -0.127 / -0.040 (sign-off)
+     - 194
+     - 32 (30 at sign-off)
+     - 94,105
+     - signoff-3.rst
+   * - route-21
+     - clean checkout of c9b7702 (store buffers and stream-input registers beside their pins), 2 then 6 threads
+     - detailed routing (running when recorded)
+     - -1.675 (third global route)
+     - -83.4 (third global route)
+     - +0.351 / +0.071 (third global route)
+     - 816
+     - n/a
+     - 94,105
+     - route-21.rst

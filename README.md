@@ -7,32 +7,48 @@ Newton iteration on harmonic flux maps held in SRAM, and returns the three phase
 torque. It is one flat block on sky130hd at 80 MHz, with eight 256x32 SRAM macros in two columns and
 the logic in the strip between them.
 
-![routed layout of run route-9: two columns of four SRAM macros, logic in the centre strip](runs/route-9.png)
+![routed layout of run signoff-3, the whole make signoff: two columns of four SRAM macros, logic in the centre strip](runs/signoff-3.png)
 
 **Status: not signed off.** RTL, testbench, constraints and the own flow from synthesis to GDS are in.
 The flow times the placement estimates of signal wires at 1.5 times the kit's figures (what the
 global route bears out), repairs clocks, slew, setup and hold on the first global route's
 parasitics with every net that the repair makes estimated, routes the repaired placement globally
-again with three rounds of antenna diodes, repairs again on that route's parasitics, routes a third
-time with its own diodes, and routes in detail once. Run route-9 is the reference layout, made by
-the flow of 42dac60; the flow has since added a buffer on input ports that drive far loads alone
-(test_mode), which ran in routes 10 to 12 but in no complete run without their other changes. Route-9's GDS
-went through a whole sign-off run, SIGNOFF OPEN with 25 checks passing (drc, lvs, routing, gatesim,
-equiv among them) and hold met in every mode and corner; setup (-1.082 ns, 229 endpoints, TNS
--55.0 ns), slew, clock slew and port skew, and 54 antenna nets are open and listed. Route-8, with one
-repair round, read -0.986 ns (TNS -76.1 ns), -0.0125 ns of hold and 75 antenna nets; route-7 read
--0.995 ns and -0.194 ns of hold; route-6 read -3.36 ns. The remaining setup misses are spread over
-the datapath (u_basis, the Newton residual, slopes and torque, the lane terms) and the worst is a
-path of logic depth. The ECO on route-9's extraction (`make eco`) sizes and buffers it to -0.481 ns
-(TNS -22.9 ns) on its own estimates, but no rerouting of it has kept that: kept wires did not
-converge (route-13), and every net routed again from the ECO session's guides read -3.950 ns
-(route-17). Handed to the global-route stage instead, its repaired placement read -1.785 ns with
-1,268 overflows at global route, against route-9's -1.145 ns and 284 (route-18, stopped there). The
-ECO is therefore out of the default flow. **RTL freeze is declared at 1e5a7c0.** It
-differs from the first freeze (32ef791) only by the six- and seven-lane branches, which the
-requirements allow and which had stopped elaboration before. The eight-lane netlist is the same
-cell for cell (`make check-same-synth`), so layouts built from 32ef791 stand; route-6's sign-off
-and route-7's ran on clones whose RTL is 1e5a7c0's.
+again with three rounds of antenna diodes, repairs again on that route's parasitics (with a buffer
+on input ports that drive far loads alone), routes a third time with its own diodes, and routes in
+detail once.
+
+**The whole `make signoff` from a clean checkout of 9148b6c (run signoff-3) reached a verdict:
+SIGNOFF FAIL**, with 21 checks passing (equiv, gatesim, ir, power, sdc, constrained, exceptions,
+crossings, placement, macros among them). Routing, drc and lvs fail on two nets that the detailed
+router left shorted beside SRAMs after 24 iterations: net2834, a write-data buffer chain that the
+repair ran from one channel of the west SRAM column to the next round a macro and that the router
+took between the die edge and the macro, and `u_coef_store.bank_data[126]`. Setup reads -1.108 ns
+(60 endpoints, TNS -13.75 ns, against route-9's -1.082 ns on 229 and -55.0 ns), one scan-input
+hold endpoint misses by 0.127 ns at ss in every mode, 59 nets break the antenna ratio, and slew,
+clock slew and port skew are open. Of the own checks, store, reset, clock gating, scan shift and
+the floorplan on the routed database pass; skew (1.415 ns), idle power (19.2%) and the detour
+check (159 nets) fail. Every miss is listed in `signoff/pending` with its figure, and sign-off run
+again on the same build with that list and the lock reads as in `runs/signoff-3.rst`. Since
+signoff-3, the global-route stage blocks a site beside each tie cell while it places diodes
+(ee13013), after run signoff-2 stopped there; no whole run has used that change yet.
+
+Route-9 (flow of 42dac60) remains the cleanest layout: its GDS went through a whole sign-off run,
+SIGNOFF OPEN with 25 checks passing (drc, lvs, routing, gatesim, equiv among them), hold met in
+every mode and corner, setup -1.082 ns and 54 antenna nets open. The remaining setup misses are
+spread over the datapath and sit behind long routed nets of the repair's long-wire buffers; the
+ECO on route-9's extraction (`make eco`) sizes and buffers it to -0.481 ns (TNS -22.9 ns) on its
+own estimates, but no rerouting of it has kept that: kept wires did not converge (route-13), every
+net routed again from the ECO session's guides read -3.950 ns (route-17), and its repaired
+placement read -1.785 ns with 1,268 overflows at global route (route-18). The ECO is therefore out
+of the default flow. Two flow changes are measured but not in the default flow: a buffer at the
+strip end of each SRAM channel for the write data (route-19: 149 overflows at the third global
+route against route-9's 284), and the stream-input registers moved beside their pins (route-21:
+idle power 14.0% on the second global route, against 18.1% for route-19's flow at that stage).
+
+**RTL freeze is declared at 1e5a7c0.** It differs from the first freeze (32ef791) only by the six-
+and seven-lane branches, which the requirements allow and which had stopped elaboration before. The
+eight-lane netlist is the same cell for cell (`make check-same-synth`), so layouts built from
+32ef791 stand. No RTL change has been made since; signoff-3 ran on 1e5a7c0's RTL.
 Later RTL changes need a reason from a report, a review or a failing test. Open items are listed
 below and in `signoff/pending`.
 
@@ -43,27 +59,40 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
 
 | target (the specification's limit) | measured | source | status |
 |---|---|---|---|
-| core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | routed, sign-off reads -1.082 ns (TNS -55.0 ns, 229 of 12,014 endpoints); route-8 read -0.986 ns (TNS -76.1 ns, 238), route-7 -0.995 ns, route-6 -3.36 ns | run route-9 | open |
-| hold at ss and ff, 50 ps uncertainty | routed, sign-off meets hold in every mode at ss, tt and ff; route-8 read -0.0125 ns at ss on 2 endpoints, route-7 -0.194 / -0.105 ns | run route-9 | met on route-9 |
+| core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | routed, sign-off reads -1.108 ns (TNS -13.75 ns, 60 of 12,014 endpoints); route-9 read -1.082 ns (TNS -55.0 ns, 229), route-8 -0.986 ns, route-6 -3.36 ns | run signoff-3 (9148b6c) | open |
+| hold at ss and ff, 50 ps uncertainty | routed, sign-off reads -0.127 ns at ss, -0.049 ns at tt and -0.040 ns at ff on one scan-input endpoint in every mode; route-9 met hold in every mode and corner, route-8 read -0.0125 ns at ss | run signoff-3 (9148b6c) | open (met on route-9) |
 | APB 40 MHz asynchronous, scan shift 20 MHz | constrained in the func, shift and capture SDCs; `signoff --early` on route-3's placement passes sdc 30/30, constrained 26/26, exceptions 3/3 | commit 3dbdb3f | met in constraints and crossings (sign-off passes constrained, exceptions, sdc and crossings on route-3) |
-| full scan, nine chains, none on two clocks or ending on a synchroniser | 8 clk chains of 468 or 469 flops and a pclk chain of 88; shift simulation passes on route-9's routed netlist (3,833 flops) | run route-9, `make check-scan` | met on route-9 |
+| full scan, nine chains, none on two clocks or ending on a synchroniser | 8 clk chains of 468 or 469 flops and a pclk chain of 88; shift simulation passes on the routed netlist (3,833 flops) | runs signoff-3 and route-9, `make check-scan` | met |
 | clock gating | 2 root gates and the leaf gates from synthesis; the gated branches stay quiet outside steps and table accesses (`make check-gating`) | commit 0ee8dda | met |
 | Newton iteration within 20 cycles | 20 (24 and 22 with six and seven lanes, within their scaled bounds) | bench, commits 32ef791 and 1e5a7c0 (`make bench-lanes`) | met |
 | step within 80 cycles | 73 (three iterations; 87 and 80 with six and seven lanes) | bench, commits 32ef791 and 1e5a7c0 (`make bench-lanes`) | met |
 | outputs bit-exact to the reference model | 400-step workload, 20 vector cases and 5 solver cases bit-exact | bench, commit 32ef791 | met |
 | coverage 90% of lines and branches | 99.8% of lines, 99.1% of branches | signoff coverage in CI | met |
-| idle power at most 15% of full load | 18.2% on route-9's routed netlist and SPEF (2.987 mW halted, 16.453 mW at full load); route-8 read 18.3%, route-7 18.1%; outside the clock, most of the halted standard-cell power is in hold buffers and in the stream inputs' long-wire buffers, which the bench toggles with random data while valid is low | run route-9, `make check-power` | open |
-| core-domain skew within 0.6 ns, SRAM clk0 pins included | routed, the own check reads 1.312 ns at ss and 0.479 ns at ff with the SPEF (route-8 1.200 and 0.493 ns); sign-off reads port register skew of 0.728 ns on 157 of 3,745 and clock-pin slew of 265 ps at tt on 85 pins | run route-9 | open |
+| idle power at most 15% of full load | 19.2% on the routed netlist and SPEF (3.068 mW halted, 15.982 mW at full load); route-9 read 18.2%; outside the clock, most of the halted standard-cell power is in hold buffers and in the stream inputs' long-wire buffers, which the bench toggles with random data while valid is low; with the stream-input registers beside their pins, 14.0% on the second global route (route-21, not in the flow) | run signoff-3, `make check-power` | open |
+| core-domain skew within 0.6 ns, SRAM clk0 pins included | routed, the own check reads 1.415 ns at ss with the SPEF (ff not run after the failure; route-9 read 1.312 and 0.479 ns); sign-off reads port register skew of 0.759 ns on 867 of 3,745 and clock-pin slew of 386 ps at tt on 121 pins | run signoff-3 | open |
 | aspect ratio 1.0 to 1.3 at 46% utilization | core 1,643.12 x 1,816.96 um, aspect 1.106, utilization 43.8% and strip density 50.6% at placement (46% with the routed cell area of route-1) | run route-3 placement | met |
 | pin sides (streams west, results east, APB and trigger south, test north) | 266 signal pins on their planned edges | run route-3 placement | met |
-| signals on met1 to met4, grid on met4 and met5 | detailed routing on met1 to met4 with no violations in 17 iterations; sign-off routing, drc and lvs pass; 54 nets over the antenna ratio after 5,790 diodes (route-8: 75; route-7 without diodes: 691) | run route-9 | open (antennas) |
-| static IR drop 3% per rail at 8 mW per macro | 0.11% (1.7 mV) | run route-1 sign-off | met on route-1 |
+| signals on met1 to met4, grid on met4 and met5 | detailed routing on met1 to met4 left 30 violations on two nets after 24 iterations, so sign-off routing, drc (6) and lvs fail; 59 nets over the antenna ratio; route-9 routed with none, its drc and lvs passed, and 54 antenna nets were left | run signoff-3 | open (routing, drc, lvs, antennas) |
+| static IR drop 3% per rail at 8 mW per macro | 0.12% (1.95 mV) | run signoff-3 | met |
 | store of 2,048 words, no 512x32 macro | 8 x 256x32, 2,048 words | checks/store_check.py on the synthesized netlist | met |
 | planned size about 37,000 instances (sign-off allows 1.5 x 74,000 synthesized) | 94,105 cells after synthesis with LANES = 8 | commit 32ef791 | over the plan, within sign-off's bar |
 
 ## Open items
 
-- Setup after routing: route-9 reads -1.082 ns at sign-off (229 endpoints, TNS -55.0 ns). The
+- Detailed routing of signoff-3 left 30 violations on two nets after 24 iterations, which fail
+  sign-off's routing, drc and lvs checks: net2834, a write-data chain from `load_slew2835` in the
+  west column's lowest channel to `wire2834` in the bank gap, routed between the die edge and SRAM
+  `u_bank_0.u_half_1` over its obstruction, and `u_coef_store.bank_data[126]`, shorted with VDD
+  and VSS on met3 beside `u_bank_2.u_half_1`. An ECO round that routed the two nets again on the
+  routed database stopped at DRT-1231 on a pin of neither. The store-buffer stage (route-19)
+  takes the write data's chains across macros away; with the tie-cell blockages of ee13013 it is
+  the next whole run's flow. See `runs/signoff-3.rst` and `runs/signoff-2.rst`.
+- Hold: one scan-input endpoint misses at sign-off on signoff-3 in every mode (-0.127 ns at ss,
+  u_control.angle_word[18] to the SCD pin of u_newton.g_weights[0].q_digits[11]); the first
+  repair round's hold repair had left -0.540 ns at ss on its own estimates. Route-9 met hold.
+- Setup after routing: signoff-3 reads -1.108 ns (60 endpoints, TNS -13.75 ns), its worst path
+  through an o21ai_4 loaded with 163 fF by a long routed net ahead of a long-wire buffer. Route-9
+  reads -1.082 ns at sign-off (229 endpoints, TNS -55.0 ns). The
   worst path runs from the Newton weights to the torque register through 11.5 ns of logic with no
   stage over 0.7 ns, and the failing endpoints are spread over `u_basis`, the Newton residual,
   slopes and torque and the lane terms: a gap of logic depth that the repair rounds cannot size
@@ -105,17 +134,16 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
   (GRT-0183). In the session that routed the nets (route-16), the repair judged the global-route
   guides instead of the wires (149 nets against 48), and the router then refused the guides that
   followed (DRT-0352).
-- The DRC deck finds nothing on the GDS of routes 6 to 9: swapping and2_0 for and2_1 removed the npc.2 finding of routes 3 and 5.
-- Idle power is 18.2% against 15% (route-9). Of the 2.987 mW halted, 1.155 mW is in the repair's
-  buffers on the stream inputs (0.767 mW of `buf_16` long-wire buffers and 0.388 mW of hold
-  buffers), which toggle with the bench's random data in every cycle in which valid is low
-  (`make power-sources`). The capture registers sit in the strip, so each input bit crosses the
-  west column before it reaches one. With the registers at the west end of their channel, the
-  long wires would carry only taken values (14.2% by arithmetic on route-9's reports). Run route-20
-  moved the 80 registers beside their pins and read 0.6 ns worse at the clock tree and 250 ns more
-  TNS at the first global route, since the column crossing moves into the register-to-strip paths;
-  it was stopped by a machine restart before its power was measured, and the stage is not in the
-  flow. See `runs/route-9.rst` and `runs/route-20.rst`.
+- The DRC deck finds nothing on the GDS of routes 6 to 9: swapping and2_0 for and2_1 removed the npc.2 finding of routes 3 and 5. On signoff-3's GDS it finds 6 (m1.2 and m3.2), all on the shorted net2834.
+- Idle power is 19.2% against 15% on signoff-3 (route-9: 18.2%). Of route-9's 2.987 mW halted,
+  1.155 mW is in the repair's buffers on the stream inputs (0.767 mW of `buf_16` long-wire buffers
+  and 0.388 mW of hold buffers), which toggle with the bench's random data in every cycle in which
+  valid is low (`make power-sources`). The capture registers sit in the strip, so each input bit
+  crosses the west column before it reaches one. Run route-21 moved the 80 registers beside their
+  pins (with route-19's store buffers) and read 14.0% on its second global route (2.151 mW halted,
+  15.337 mW at full load), where route-19's flow read 18.1%. It costs setup: -1.675 ns at the third
+  global route against signoff-3's -1.287 ns, with 816 overflows against 194. The stage is not in
+  the flow. See `runs/route-9.rst`, `runs/route-20.rst` and `runs/route-21.rst`.
 - Icarus 13 cannot read an assignment to an array slice in the Newton unit, so the reset check on
   RTL simulates the RTL as Yosys elaborates it (`read_slang`, `proc`). It passes there and on the
   netlist. That elaboration turns an `if` into a mux, so an unknown condition gives X where an RTL
@@ -163,7 +191,7 @@ under `build/kit/`.
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/mme_engine/` |
 | `make gds` | the rest of the flow: scan stitching, clock tree and repair, global routing, clock sizing and splitting with slew, setup and hold repair on the global route's parasitics (`flow/route_repair.tcl`), global routing again (resistance-aware) with three rounds of antenna diodes, a second round of that repair on the second route's parasitics (a buffer on each input port that drives far loads alone, slew, setup and hold; clock sizing and splitting there is off), a third global route with its own antenna rounds, detailed routing, fill, netlist, SPEF and GDS |
 | `make eco`, then `make gds FINAL_SOURCE=route_eco` | the optional ECO on the extracted routing (the same repair, then routing again); its rerouting has not converged on this design (run route-5), so it is out of the default flow |
-| `make signoff` | everything through the GDS, then the whole `signoff run signoff/mme_engine.toml --record` and `make checks` (outside CI, several hours) |
+| `make signoff` | everything through the GDS, then the whole `signoff run signoff/mme_engine.toml --record` and `make -k checks` (outside CI; 3 h 7 min at 6 threads for run signoff-3, 2 h 14 min of it to the GDS) |
 | `make handoff` | abstract LEF, a Liberty model at each corner, netlist, GDS and SDCs for chip integration, with a manifest |
 | `make checks` | the own checks on the final netlist and database |
 | `make power-sources` | after `make check-power`, the power of the repair's buffers grouped by the port or register that feeds them |
