@@ -83,6 +83,24 @@ Own checks (make -k checks)
    detour: FAIL: 159 detoured nets, 87 with a macro inside their pins' box, worst u_coef_store.bank_data[126]
            (3,331.7 um against 736.0 um) and net2896 (3,108.5 um against 452.8 um)
 
+Sign-off again on the same build, with the lock and the pending list
+--------------------------------------------------------------------
+
+With the misses of the run above listed in ``signoff/pending`` (2b46055), ``signoff run
+signoff/mme_engine.toml --record -j 4`` from the project's checkout on signoff-3's build and kit
+read:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   OPEN  routing      4 of 9 items passed
+   OPEN  drc          3 of 5 items passed
+   N/A   record       22 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mme_engine (not signed off): 22 passed; open: routing, antenna, drc, lvs, slack, clocks,
+   electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures are the first run's; ``runs/signoff.csv`` holds them.
+
 After the run
 -------------
 

@@ -28,7 +28,8 @@ hold endpoint misses by 0.127 ns at ss in every mode, 59 nets break the antenna 
 clock slew and port skew are open. Of the own checks, store, reset, clock gating, scan shift and
 the floorplan on the routed database pass; skew (1.415 ns), idle power (19.2%) and the detour
 check (159 nets) fail. Every miss is listed in `signoff/pending` with its figure, and sign-off run
-again on the same build with that list and the lock reads as in `runs/signoff-3.rst`. Since
+again on the same build with that list and the lock reads SIGNOFF OPEN (22 passed; open: routing,
+antenna, drc, lvs, slack, clocks, electrical), whose figures are in `runs/signoff.csv`. Since
 signoff-3, the global-route stage blocks a site beside each tie cell while it places diodes
 (ee13013), after run signoff-2 stopped there; no whole run has used that change yet.
 
