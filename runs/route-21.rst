@@ -22,7 +22,8 @@ Figures
    third global route            -1.675 ns, TNS -83.4 ns, overflow 816      -1.287 ns, TNS -42.8 ns, overflow 194
                                  (136 / 335 / 109 / 236 on met1 to met4)
    antenna rounds, third route   610 / 66 / 34 nets, 1,090 + 269 + 135 diodes
-   detailed routing              30,418 violations after the second iteration (signoff-3: 28,644)
+   detailed routing              30,418 violations after the second iteration (signoff-3: 28,644), 67 left at the end
+   final stage, own extraction   setup -1.238 ns, TNS -30.0 ns; hold +0.197 / +0.077 ns at ss / ff
 
 Idle power on the second global route:
 
@@ -39,5 +40,47 @@ power-by-source figures of route-9 predicted. It costs setup (0.4 to 0.6 ns wors
 global route) and routing room: the moved registers crowd the west channel mouths, and the overflow
 of the second and third global routes is six and four times signoff-3's.
 
-Not yet run when this record was written: the end of detailed routing, the final views, sign-off
-and the own checks.
+The routed layout
+-----------------
+
+.. image:: route-21.png
+
+The wires along the west and east die edges that signoff-3 shows are gone: with the store buffers,
+no write-data chain joins two channels of a column round a macro. The west bank gap, where the
+moved registers sit beside the angle_data pins, is the crowded place.
+
+Sign-off (``make signoff`` from the second global route on)
+------------------------------------------------------------
+
+``SIGNOFF FAIL mme_engine (not signed off): 21 passed; failed: routing, drc, lvs; open: antenna,
+slack, clocks, electrical``. The clone has no lock beside it, so the lock was not compared.
+
+.. code-block:: text
+
+   setup/func/ss_100C_1v60  -1.5677 ns, u_lane_array.g_lane[3].u_lane.sum[39] to u_newton.g_four_corner[2].fits_q;
+                            143 of 12014 endpoints miss, by 67.53 ns in all              (signoff-3: -1.108 ns, 60)
+   hold                     met in every mode and corner (+0.107 ns)                     (signoff-3: -0.127 ns)
+   routing                  70 router violations, on angle_data[0], [10], [30] and u_control.angle_held[20] in the
+                            west bank gap, shorted with SRAM u_bank_1.u_half_0 and with VDD and VSS on met3
+   drc                      15 (9 of m1.2, 6 of m3.2), all in the west bank gap
+   lvs                      14 wires touching the inner met1 or met2 of an SRAM; 1 short of VDD, VSS and angle_held[20]
+   antenna                  58 nets                                                      (signoff-3: 59)
+   electrical at ss         940 pins over the slew limit; u_control.voltage_held[9]/Q at 762.5 fF against 365.3 fF;
+                            16 ports meet logic with no buffer
+   clocks                   port register skew 0.639 ns on 96 of 3,745; clock-pin slew 362 ps at tt on 104 pins
+
+Own checks:
+
+.. code-block:: text
+
+   store_check: PASS
+   scan_shift: PASS (9 chains, 3833 flops)
+   clock_skew: FAIL: spread 1.109 ns exceeds 0.600 ns                                   (signoff-3: 1.415 ns)
+   idle_power: idle 2.197 mW / full load 15.449 mW = 14.2% (limit 15.0%)                (signoff-3: 19.2%)
+   detour: FAIL: 138 detoured nets, 34 of them with a macro inside their pins' box      (signoff-3: 159, 87)
+
+The idle power limit is met on the routed netlist with its SPEF for the first time. The registers
+beside the pins move the failure from the die edges into the west bank gap: the 32 angle_data
+inputs and their registers, and the buffers of the repair, fill it, and the router left its
+shorts there. Before this stage can join the flow, the registers need room of their own (a region
+at the gap's west end, out of the channel's routing) rather than being dropped beside the pins.

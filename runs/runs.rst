@@ -301,11 +301,11 @@ global routing, and the DRC count that of detailed routing.
      - signoff-3.rst
    * - route-21
      - clean checkout of c9b7702 (store buffers and stream-input registers beside their pins), 2 then 6 threads
-     - detailed routing (running when recorded)
-     - -1.675 (third global route)
-     - -83.4 (third global route)
-     - +0.351 / +0.071 (third global route)
+     - GDS, sign-off (SIGNOFF FAIL) and the own checks
+     - -1.568 (sign-off)
+     - -67.53 (sign-off)
+     - +0.107 (sign-off)
      - 816
-     - n/a
+     - 67 (70 at sign-off)
      - 94,105
      - route-21.rst

@@ -43,8 +43,10 @@ net routed again from the ECO session's guides read -3.950 ns (route-17), and it
 placement read -1.785 ns with 1,268 overflows at global route (route-18). The ECO is therefore out
 of the default flow. Two flow changes are measured but not in the default flow: a buffer at the
 strip end of each SRAM channel for the write data (route-19: 149 overflows at the third global
-route against route-9's 284), and the stream-input registers moved beside their pins (route-21:
-idle power 14.0% on the second global route, against 18.1% for route-19's flow at that stage).
+route against route-9's 284), and the stream-input registers moved beside their pins (route-21,
+with the store buffers: idle power 14.2% on its routed netlist, which meets the limit, but setup
+-1.568 ns at sign-off and 70 router violations in the west bank gap, where the moved registers
+crowd the angle_data pins).
 
 **RTL freeze is declared at 1e5a7c0.** It differs from the first freeze (32ef791) only by the six-
 and seven-lane branches, which the requirements allow and which had stopped elaboration before. The
@@ -69,7 +71,7 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
 | step within 80 cycles | 73 (three iterations; 87 and 80 with six and seven lanes) | bench, commits 32ef791 and 1e5a7c0 (`make bench-lanes`) | met |
 | outputs bit-exact to the reference model | 400-step workload, 20 vector cases and 5 solver cases bit-exact | bench, commit 32ef791 | met |
 | coverage 90% of lines and branches | 99.8% of lines, 99.1% of branches | signoff coverage in CI | met |
-| idle power at most 15% of full load | 19.2% on the routed netlist and SPEF (3.068 mW halted, 15.982 mW at full load); route-9 read 18.2%; outside the clock, most of the halted standard-cell power is in hold buffers and in the stream inputs' long-wire buffers, which the bench toggles with random data while valid is low; with the stream-input registers beside their pins, 14.0% on the second global route (route-21, not in the flow) | run signoff-3, `make check-power` | open |
+| idle power at most 15% of full load | 19.2% on the routed netlist and SPEF (3.068 mW halted, 15.982 mW at full load); route-9 read 18.2%; outside the clock, most of the halted standard-cell power is in hold buffers and in the stream inputs' long-wire buffers, which the bench toggles with random data while valid is low; with the stream-input registers beside their pins, 14.2% on the routed netlist and SPEF of route-21, whose routing and setup are worse (not in the flow) | run signoff-3, `make check-power` | open |
 | core-domain skew within 0.6 ns, SRAM clk0 pins included | routed, the own check reads 1.415 ns at ss with the SPEF (ff not run after the failure; route-9 read 1.312 and 0.479 ns); sign-off reads port register skew of 0.759 ns on 867 of 3,745 and clock-pin slew of 386 ps at tt on 121 pins | run signoff-3 | open |
 | aspect ratio 1.0 to 1.3 at 46% utilization | core 1,643.12 x 1,816.96 um, aspect 1.106, utilization 43.8% and strip density 50.6% at placement (46% with the routed cell area of route-1) | run route-3 placement | met |
 | pin sides (streams west, results east, APB and trigger south, test north) | 266 signal pins on their planned edges | run route-3 placement | met |
@@ -141,10 +143,12 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
   and 0.388 mW of hold buffers), which toggle with the bench's random data in every cycle in which
   valid is low (`make power-sources`). The capture registers sit in the strip, so each input bit
   crosses the west column before it reaches one. Run route-21 moved the 80 registers beside their
-  pins (with route-19's store buffers) and read 14.0% on its second global route (2.151 mW halted,
-  15.337 mW at full load), where route-19's flow read 18.1%. It costs setup: -1.675 ns at the third
-  global route against signoff-3's -1.287 ns, with 816 overflows against 194. The stage is not in
-  the flow. See `runs/route-9.rst`, `runs/route-20.rst` and `runs/route-21.rst`.
+  pins (with route-19's store buffers) and read 14.2% on its routed netlist with its SPEF (2.197 mW
+  halted, 15.449 mW at full load), within the limit. It costs setup (-1.568 ns at sign-off on 143
+  endpoints against signoff-3's -1.108 ns on 60) and routing: the moved registers crowd the west
+  bank gap around the angle_data pins, where the router left 70 violations. The stage is not in the
+  flow; the registers need a region of their own at the gap's west end. See `runs/route-9.rst`,
+  `runs/route-20.rst` and `runs/route-21.rst`.
 - Icarus 13 cannot read an assignment to an array slice in the Newton unit, so the reset check on
   RTL simulates the RTL as Yosys elaborates it (`read_slang`, `proc`). It passes there and on the
   netlist. That elaboration turns an `if` into a mux, so an unknown condition gives X where an RTL
