@@ -116,6 +116,11 @@ run".
        route-12 (15) from the same floorplan. Route-10 and route-11, with
        five times as many cells resized for slew in the second repair
        round, did not converge (stopped at 430 and 236 violations).
+       The whole make signoff of 9148b6c (signoff-3) overflowed 194 times
+       at its third global route, and its detailed routing stopped at 32
+       violations after 24 iterations, all on two nets beside SRAMs outside
+       the strip (a write-data chain round a macro at the die edge, and one
+       bank_data net): the strip itself routed.
    * - R10
      - A half select at the channel mouth left dout wires up to 364 um,
        over the macro's 27.6 fF output limit on up to 24 bits a macro, and
@@ -135,7 +140,9 @@ run".
        route's parasitics left them too (up to 75.8 fF at tt and 66.5 fF at
        ff on u_bank_3.u_half_0), route-7's too (up to 99.1 fF at ss on
        u_bank_0.u_half_0 dout0[6]), and route-9's (11 pins, up to 77.1 fF
-       at ss on u_bank_3.u_half_0 dout0[25]), so R10 stays open.
+       at ss on u_bank_3.u_half_0 dout0[25]), and signoff-3's (up to 83.1
+       fF at ss on u_bank_3.u_half_0 dout0[24]; 15 capacitance misses in
+       all at ss), so R10 stays open.
    * - S1
      - The speed word was in 2^-16 turn per step, which is 15.3 Hz steps at
        1 MS/s. A 100 Hz machine ran at 106.8 Hz.
