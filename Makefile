@@ -90,7 +90,13 @@ $(BUILD)/half_select.odb: $(BUILD)/global_place.odb flow/half_select.py
 $(BUILD)/fanout_trees.odb: $(BUILD)/half_select.odb flow/fanout_trees.py
 	$(OPENROAD_PYTHON) -log $(LOGS)/fanout_trees.log flow/fanout_trees.py
 
-$(BUILD)/place.odb: $(BUILD)/fanout_trees.odb flow/place.tcl $(FLOW_SDC)
+# PLACE_SOURCE=store_buffers puts a buffer at the strip end of each SRAM channel for the write
+# data ahead of placement (runs route-19 and route-21); it is not in the default flow yet.
+export PLACE_SOURCE ?= fanout_trees
+$(BUILD)/store_buffers.odb: $(BUILD)/fanout_trees.odb flow/store_buffers.py
+	$(OPENROAD_PYTHON) -log $(LOGS)/store_buffers.log flow/store_buffers.py
+
+$(BUILD)/place.odb: $(BUILD)/$(PLACE_SOURCE).odb flow/place.tcl $(FLOW_SDC)
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
 	$(call check_log,$(LOGS)/place.log)
 

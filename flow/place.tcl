@@ -7,7 +7,10 @@ set build $::env(BUILD)
 set reports $build/reports
 file mkdir $reports
 
-read_db $build/fanout_trees.odb
+# the fanout trees' database, or the store buffers' by PLACE_SOURCE=store_buffers
+set source fanout_trees
+if {[info exists ::env(PLACE_SOURCE)]} { set source $::env(PLACE_SOURCE) }
+read_db $build/$source.odb
 source flow/libraries.tcl
 read_sdc $::env(FLOW_SDC)
 check_constraints
