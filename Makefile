@@ -91,10 +91,15 @@ $(BUILD)/fanout_trees.odb: $(BUILD)/half_select.odb flow/fanout_trees.py
 	$(OPENROAD_PYTHON) -log $(LOGS)/fanout_trees.log flow/fanout_trees.py
 
 # PLACE_SOURCE=store_buffers puts a buffer at the strip end of each SRAM channel for the write
-# data ahead of placement (runs route-19 and route-21); it is not in the default flow yet.
+# data ahead of placement (runs route-19 and route-21); PLACE_SOURCE=stream_registers also moves
+# the registers fed by a west-edge input port alone beside their pins (route-21). Neither is in
+# the default flow yet.
 export PLACE_SOURCE ?= fanout_trees
 $(BUILD)/store_buffers.odb: $(BUILD)/fanout_trees.odb flow/store_buffers.py
 	$(OPENROAD_PYTHON) -log $(LOGS)/store_buffers.log flow/store_buffers.py
+
+$(BUILD)/stream_registers.odb: $(BUILD)/store_buffers.odb flow/stream_registers.py
+	$(OPENROAD_PYTHON) -log $(LOGS)/stream_registers.log flow/stream_registers.py
 
 $(BUILD)/place.odb: $(BUILD)/$(PLACE_SOURCE).odb flow/place.tcl $(FLOW_SDC)
 	$(OPENROAD) -log $(LOGS)/place.log flow/place.tcl
