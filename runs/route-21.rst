@@ -8,6 +8,9 @@ global route, then the idle power check on that route (netlist written from its 
 ``make signoff THREADS=6`` from there. The thread count changed between the two parts, so the run
 repeats only as two parts.
 
+The same flow is ``make PLACE_SOURCE=stream_registers`` from 038f8d1, which also has the
+tie-cell blockages of ee13013 in its global-route stage (not in this run).
+
 Figures
 -------
 

@@ -4,6 +4,8 @@ signoff-2: make signoff from a clean checkout with the store buffers (stopped by
 Source: a clean clone of da02f4d (the flow of 9148b6c with the store-buffer stage of route-19),
 ``make signoff THREADS=8``, with nothing copied in.
 
+The store-buffer stage is ``make PLACE_SOURCE=store_buffers`` from baef775 on.
+
 .. code-block:: text
 
    clock tree repaired        setup WNS -1.569 ns, TNS -366.2 ns

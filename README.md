@@ -41,8 +41,9 @@ ECO on route-9's extraction (`make eco`) sizes and buffers it to -0.481 ns (TNS 
 own estimates, but no rerouting of it has kept that: kept wires did not converge (route-13), every
 net routed again from the ECO session's guides read -3.950 ns (route-17), and its repaired
 placement read -1.785 ns with 1,268 overflows at global route (route-18). The ECO is therefore out
-of the default flow. Two flow changes are measured but not in the default flow: a buffer at the
-strip end of each SRAM channel for the write data (route-19: 149 overflows at the third global
+of the default flow. Two flow changes are measured but not in the default flow (options `PLACE_SOURCE=store_buffers`
+and `PLACE_SOURCE=stream_registers`): a buffer at the strip end of each SRAM channel for the write
+data (route-19: 149 overflows at the third global
 route against route-9's 284), and the stream-input registers moved beside their pins (route-21,
 with the store buffers: idle power 14.2% on its routed netlist, which meets the limit, but setup
 -1.568 ns at sign-off and 70 router violations in the west bank gap, where the moved registers
@@ -195,6 +196,7 @@ under `build/kit/`.
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutants checks, the clock gating check, the model's tests, the flow through placement, the early sign-off check and the floorplan check (a floorplan miss listed in `signoff/pending` as `floorplan_NAME` is printed as OPEN and does not fail the run) |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/mme_engine/` |
 | `make gds` | the rest of the flow: scan stitching, clock tree and repair, global routing, clock sizing and splitting with slew, setup and hold repair on the global route's parasitics (`flow/route_repair.tcl`), global routing again (resistance-aware) with three rounds of antenna diodes, a second round of that repair on the second route's parasitics (a buffer on each input port that drives far loads alone, slew, setup and hold; clock sizing and splitting there is off), a third global route with its own antenna rounds, detailed routing, fill, netlist, SPEF and GDS |
+| `make signoff PLACE_SOURCE=store_buffers` (or `stream_registers`) | the flow with a buffer at the strip end of each SRAM channel for the write data (and, with `stream_registers`, the stream-input registers beside their pins) ahead of placement; measured in runs route-19 and route-21, not in the default flow |
 | `make eco`, then `make gds FINAL_SOURCE=route_eco` | the optional ECO on the extracted routing (the same repair, then routing again); its rerouting has not converged on this design (run route-5), so it is out of the default flow |
 | `make signoff` | everything through the GDS, then the whole `signoff run signoff/mme_engine.toml --record` and `make -k checks` (outside CI; 3 h 7 min at 6 threads for run signoff-3, 2 h 14 min of it to the GDS) |
 | `make handoff` | abstract LEF, a Liberty model at each corner, netlist, GDS and SDCs for chip integration, with a manifest |
