@@ -309,3 +309,13 @@ global routing, and the DRC count that of detailed routing.
      - 67 (70 at sign-off)
      - 94,105
      - route-21.rst
+   * - signoff-4
+     - clean checkout of f0e39a7 (store buffers and tie-cell blockages), ``make signoff``, 8 threads
+     - detailed routing; stopped there by the session's end
+     - -1.991 (third global route)
+     - -153.5 (third global route)
+     - +0.431 / +0.133 (third global route)
+     - 207
+     - 22 (one net)
+     - 94,105
+     - signoff-4.rst
