@@ -31,7 +31,7 @@ define check_log
 	! grep -E '\[(ERROR|WARNING STA-[0-9]+)\].*(not found|no valid objects)|\[ERROR ' $(1)
 endef
 
-.PHONY: all kit synth floorplan scan pdn place stitch cts route eco final gds image final-image signoff ci clean
+.PHONY: all kit synth floorplan scan pdn place stitch cts route eco reroute antenna final gds image final-image signoff ci clean
 
 all: place
 
@@ -165,9 +165,22 @@ $(BUILD)/route_eco.odb: $(BUILD)/route.odb $(BUILD)/eco_max.spef $(BUILD)/eco_mi
 	$(OPENROAD) -log $(LOGS)/eco.log flow/eco.tcl
 	$(call check_log,$(LOGS)/eco.log)
 
-# fill, netlist, DEF and extracted parasitics, from the ECO's routed database (FINAL_SOURCE=route
-# reads the detailed routing without the ECO)
-export FINAL_SOURCE ?= route_eco
+# nets that the ECO's routing left with violations, routed again with new guides
+reroute: $(BUILD)/route_reroute.odb
+$(BUILD)/route_reroute.odb: $(BUILD)/route_eco.odb flow/reroute.tcl flow/route_wires.tcl flow/config.tcl
+	$(OPENROAD) -log $(LOGS)/reroute.log flow/reroute.tcl
+	$(call check_log,$(LOGS)/reroute.log)
+
+# antenna diodes on the rerouted wires, in a session of their own
+antenna: $(BUILD)/route_antenna.odb
+$(BUILD)/route_antenna.odb: $(BUILD)/route_reroute.odb flow/antenna.tcl flow/route_wires.tcl flow/config.tcl
+	$(OPENROAD) -log $(LOGS)/antenna.log flow/antenna.tcl
+	$(call check_log,$(LOGS)/antenna.log)
+
+# fill, netlist, DEF and extracted parasitics, from the antenna stage's routed database
+# (FINAL_SOURCE=route_reroute, route_eco or route reads an earlier stage: the rerouting, the ECO, the
+# detailed routing)
+export FINAL_SOURCE ?= route_antenna
 final: $(BUILD)/final.odb
 $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.def $(BUILD)/final.spef &: $(BUILD)/$(FINAL_SOURCE).odb flow/finish.tcl $(FLOW_SDC_FILES)
 	$(OPENROAD) -log $(LOGS)/final.log flow/finish.tcl
@@ -200,7 +213,8 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 export HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift capture
 HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF)/mme_engine_%.sdc)
-# the run that the views come from, named in the manifest; a release sets it
+# the release and the run that the views come from, named in the manifest; a release sets the run
+RELEASE := 1.0
 HANDOFF_RUN ?= $(BUILD)
 
 .PHONY: handoff
@@ -245,7 +259,7 @@ $(HANDOFF_WORK)/check_%.ok: $(HANDOFF)/mme_engine_%.lib $(HANDOFF)/mme_engine.le
 	touch $@
 
 $(HANDOFF)/README.txt: $(HANDOFF_WORK)/gds.ok $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/check_%.ok) flow/handoff_manifest.py
-	python3 flow/handoff_manifest.py --handoff $(HANDOFF) --run "$(HANDOFF_RUN)" --corners $(HANDOFF_CORNERS) \
+	python3 flow/handoff_manifest.py --handoff $(HANDOFF) --release $(RELEASE) --run "$(HANDOFF_RUN)" --corners $(HANDOFF_CORNERS) \
 	  --modes $(HANDOFF_MODES) --sdc constraints/func.sdc
 
 ci:

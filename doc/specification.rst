@@ -964,6 +964,20 @@ runs named are in ``runs/``.
      - extraction in the routing session garbled the wires that the router
        reads back, and a wire cut on a pin left that pin without access
        (eco-1, eco-2)
+   * - rerouting
+     - each net with a router violation moved to a new net and routed
+       again, globally with no capacity inside the SRAM macros and then in
+       detail, every other wire kept, in a session of its own
+     - the global route had sent a stream input through an SRAM, and the
+       router shorted it to the macro in every iteration (signoff-5); no
+       violation left (reroute-1)
+   * - antenna rounds
+     - up to two rounds of diodes on the routed wires with every other cell
+       held, each routed again from the wires in its own session; a round
+       that raises the router's violations or does not lower the antenna
+       count is undone
+     - diodes on the guides leave about 55 nets over the ratio on the
+       wires (signoff-5); results in runs antenna-1 and antenna-2
    * - final
      - fill and decap, netlist with supplies, extraction, GDS
      - the hand-off views and sign-off read these

@@ -198,3 +198,13 @@ set eco_antenna_repair 0
 # route-16 the repair judged the session's global-route guides, not the routed wires (149 nets
 # against 48), added 272 diodes, and the router then stopped with DRT-0352, so it is off.
 set eco_antenna_rounds 0
+# Nets that the ECO's routing leaves with violations are routed again with new guides, with the
+# global router's capacity inside the SRAM macros taken away (flow/reroute.tcl): 1 to do so, 0 not to.
+# On eco-3's routing it took the 16 violations of net4565 to none in 8 min 14 s at 8 threads, the net
+# now running west of the macro (run reroute-1).
+set reroute_rounds 1
+set reroute_macro_inset 7.0
+# Rounds of antenna diodes on the routed wires after the rerouting, each in the antenna stage's own
+# session (flow/antenna.tcl) with every other cell held. On reroute-1's routing the first round added
+# 318 diodes and left 6 nets over the ratio, of 55, with no router violation (run antenna-2).
+set post_route_antenna_rounds 2
