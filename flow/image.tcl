@@ -20,5 +20,15 @@ gui::show {
   gui::set_display_controls "Blockages/*" visible true
   gui::set_display_controls "Misc/Regions" visible true
   gui::set_display_controls "Misc/Instances/Names" visible false
-  save_image -width 1200 $::env(IMAGE_PNG)
+  # IMAGE_NET highlights one net; IMAGE_AREA (x0 y0 x1 y1 in um) draws a part of the layout
+  if {[info exists ::env(IMAGE_NET)]} {
+    gui::set_display_controls "Nets/Signal" visible false
+    gui::set_display_controls "Nets/Clock" visible false
+    select -type Net -name $::env(IMAGE_NET) -highlight 0
+  }
+  if {[info exists ::env(IMAGE_AREA)]} {
+    save_image -area $::env(IMAGE_AREA) -width 1200 $::env(IMAGE_PNG)
+  } else {
+    save_image -width 1200 $::env(IMAGE_PNG)
+  }
 } false

@@ -429,3 +429,33 @@ global routing, and the DRC count that of detailed routing.
      - 16, all on signoff-5's shorted net
      - 94,105 plus 3
      - eco-3.rst
+   * - eco-4
+     - eco-3's inputs, the ECO of 9724e2e with the rerouting step in its own session (trial, not committed), 8 threads
+     - ECO routing; the second detailed route stopped (segmentation fault)
+     - -0.696 (extracted, before the repair)
+     - -28.09 (extracted, before the repair)
+     - not measured
+     - n/a
+     - 16 before the rerouting; none after (stopped)
+     - 94,105 plus 3
+     - eco-4.rst
+   * - reroute-1
+     - eco-3's routed database, the rerouting stage of 2da037a, 8 threads
+     - rerouting of the nets with router violations
+     - not measured
+     - not measured
+     - not measured
+     - n/a
+     - 0 (16 before)
+     - 94,105 plus 3
+     - reroute-1.rst
+   * - antenna-1
+     - eco-3's routed database, the antenna stage of 2da037a read directly, 3 threads
+     - one antenna round, undone
+     - not measured
+     - not measured
+     - not measured
+     - n/a
+     - 17 after the round, all on net4565 (16 before); round undone
+     - 94,105 plus 3 (317 diodes undone)
+     - antenna-1.rst
