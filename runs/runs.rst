@@ -459,3 +459,13 @@ global routing, and the DRC count that of detailed routing.
      - 17 after the round, all on net4565 (16 before); round undone
      - 94,105 plus 3 (317 diodes undone)
      - antenna-1.rst
+   * - antenna-2
+     - reroute-1's routed database, the antenna stage of 2da037a, 4 threads
+     - two antenna rounds, each routed
+     - not measured
+     - not measured
+     - not measured
+     - n/a
+     - 0 after each round; antenna nets 55, 6, 0
+     - 94,105 plus 3 plus 381 diodes
+     - antenna-2.rst
