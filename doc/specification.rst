@@ -972,12 +972,14 @@ runs named are in ``runs/``.
        router shorted it to the macro in every iteration (signoff-5); no
        violation left (reroute-1)
    * - antenna rounds
-     - up to two rounds of diodes on the routed wires with every other cell
-       held, each routed again from the wires in its own session; a round
+     - up to three rounds of diodes on the routed wires, until no net is over
+       the ratio, with every other cell held, each routed again from the
+       wires in the stage's own session; a round
        that raises the router's violations or does not lower the antenna
        count is undone
      - diodes on the guides leave about 55 nets over the ratio on the
-       wires (signoff-5); results in runs antenna-1 and antenna-2
+       wires (signoff-5); two rounds took them to none with the router
+       clean (antenna-2)
    * - final
      - fill and decap, netlist with supplies, extraction, GDS
      - the hand-off views and sign-off read these

@@ -205,6 +205,8 @@ set eco_antenna_rounds 0
 set reroute_rounds 1
 set reroute_macro_inset 7.0
 # Rounds of antenna diodes on the routed wires after the rerouting, each in the antenna stage's own
-# session (flow/antenna.tcl) with every other cell held. On reroute-1's routing the first round added
-# 318 diodes and left 6 nets over the ratio, of 55, with no router violation (run antenna-2).
-set post_route_antenna_rounds 2
+# session (flow/antenna.tcl) with every other cell held, until no net is over the ratio. On
+# reroute-1's routing two rounds added 318 and 63 diodes and took the nets over the ratio from 55 to
+# 6 and then none, with no router violation after either (run antenna-2, 4 threads); a third round is
+# allowed for a run at another thread count whose second round leaves a few.
+set post_route_antenna_rounds 3

@@ -54,6 +54,7 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True, help="the hand-off folder")
+    parser.add_argument("--release", required=True, help="the release that the views belong to")
     parser.add_argument("--run", required=True, help="the run that built final.odb, as the release names it")
     parser.add_argument("--corners", required=True, nargs="+", choices=sorted(RC_OF_CORNER))
     parser.add_argument("--modes", required=True, nargs="+")
@@ -79,6 +80,7 @@ def main():
         "",
         "mme_engine hand-off views",
         "",
+        f"Release: {arguments.release}",
         f"Run: {arguments.run}",
         f"Built by make handoff from commit {commit}" + (", with local changes to tracked files." if changed else "."),
         f"OpenROAD {tool}.",
