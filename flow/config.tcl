@@ -128,6 +128,10 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 set eco_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set eco_cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 set eco_setup_margin 0.05
+# Setup repair in the ECO by sizing and pin swaps only (1), or with rebuffering too (0). On
+# signoff-5's routing the rebuffering stopped the ECO with RSZ-0074 (no tree from the session's
+# global routes for _061871_, route found to 1 of 4 pins; run eco-6).
+set eco_setup_skip_buffering 1
 # Setup margin of the repair ahead of the second global route. The global route's SPEF, which that
 # repair reads, gave -2.003 ns at ss where the global route's own estimate gave -2.699 ns (route-6),
 # so the repair aims 0.5 ns above zero.

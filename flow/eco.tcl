@@ -134,8 +134,10 @@ if {"slew" in $eco_steps} {
   report_corners "slew repaired"
 }
 if {"setup" in $eco_steps} {
+  set setup_options {}
+  if {$eco_setup_skip_buffering} { lappend setup_options -skip_buffering }
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes $eco_passes \
-    -max_buffer_percent $eco_buffer_percent -skip_gate_cloning -skip_buffer_removal
+    -max_buffer_percent $eco_buffer_percent -skip_gate_cloning -skip_buffer_removal {*}$setup_options
   report_corners "setup repaired"
 }
 if {"hold" in $eco_steps} {

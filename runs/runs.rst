@@ -469,3 +469,13 @@ global routing, and the DRC count that of detailed routing.
      - 0 after each round; antenna nets 55, 6, 0
      - 94,105 plus 3 plus 381 diodes
      - antenna-2.rst
+   * - eco-6
+     - eco-3's inputs, the ECO of 2da037a with ``ECO_STEPS="setup hold"``, 4 threads
+     - ECO setup repair; stopped on RSZ-0074
+     - -0.696 (extracted, before the repair)
+     - -28.09 (extracted, before the repair)
+     - not measured
+     - n/a
+     - not routed
+     - 94,105 plus 3
+     - eco-6.rst
