@@ -479,3 +479,13 @@ global routing, and the DRC count that of detailed routing.
      - not routed
      - 94,105 plus 3
      - eco-6.rst
+   * - eco-5
+     - eco-3's inputs, the stages of 2da037a from the ECO on with ``ECO_STEPS="slew hold"``, 6 threads
+     - ECO, rerouting and two antenna rounds
+     - -1.444 (extracted after routing)
+     - -22.00 (extracted after routing)
+     - +0.423 / +0.109 (extracted after routing)
+     - n/a
+     - 20 after the ECO (net4565), 0 after the rerouting and each antenna round
+     - 94,105 plus 39 plus 368 diodes
+     - eco-5.rst
