@@ -177,6 +177,17 @@ $(BUILD)/route_antenna.odb: $(BUILD)/route_reroute.odb flow/antenna.tcl flow/rou
 	$(OPENROAD) -log $(LOGS)/antenna.log flow/antenna.tcl
 	$(call check_log,$(LOGS)/antenna.log)
 
+# timing of a routed database that is already built, on the ECO's extraction, for trials short of
+# the final stage (make routed-timing ROUTED_DB=path/to/db.odb ROUTED_TIMING_OUT=folder)
+ROUTED_DB ?= $(BUILD)/route_antenna.odb
+ROUTED_TIMING_OUT ?= $(BUILD)/routed_timing
+.PHONY: routed-timing
+routed-timing: flow/routed_timing.tcl
+	@test -s $(ROUTED_DB) || { echo "routed-timing: $(ROUTED_DB) is missing; this target builds nothing"; exit 1; }
+	mkdir -p $(ROUTED_TIMING_OUT) $(LOGS)
+	ROUTED_DB=$(ROUTED_DB) ROUTED_TIMING_OUT=$(ROUTED_TIMING_OUT) $(OPENROAD) -log $(LOGS)/routed_timing.log flow/routed_timing.tcl
+	grep '^routed_timing:' $(LOGS)/routed_timing.log
+
 # fill, netlist, DEF and extracted parasitics, from the antenna stage's routed database
 # (FINAL_SOURCE=route_reroute, route_eco or route reads an earlier stage: the rerouting, the ECO, the
 # detailed routing)
