@@ -489,3 +489,13 @@ global routing, and the DRC count that of detailed routing.
      - 20 after the ECO (net4565), 0 after the rerouting and each antenna round
      - 94,105 plus 39 plus 368 diodes
      - eco-5.rst
+   * - eco-7
+     - eco-3's inputs, the stages of 7d819bc from the ECO on with ``ECO_STEPS="setup hold"``, 3 threads; final stage and sign-off
+     - ECO, rerouting, two antenna rounds, GDS and sign-off (FAIL only on record; open slack, clocks, electrical)
+     - -0.073 (sign-off)
+     - -0.10 (sign-off)
+     - met (sign-off)
+     - n/a
+     - 16 after the ECO (net4565), 0 after the rerouting and each antenna round
+     - 94,105 plus 3 plus 383 diodes
+     - eco-7.rst
