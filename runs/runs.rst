@@ -499,3 +499,13 @@ global routing, and the DRC count that of detailed routing.
      - 16 after the ECO (net4565), 0 after the rerouting and each antenna round
      - 94,105 plus 3 plus 383 diodes
      - eco-7.rst
+   * - eco-8
+     - eco-3's inputs, the stages of 7d819bc from the ECO on with ``ECO_STEPS="slew setup hold"``, 3 threads
+     - ECO, rerouting and two antenna rounds
+     - -2.447 (extracted after routing)
+     - -33.67 (extracted after routing)
+     - +0.435 / +0.115 (extracted after routing)
+     - n/a
+     - 17 after the ECO, 0 after the rerouting and each antenna round
+     - 94,105 plus 39 plus 376 diodes
+     - eco-8.rst
