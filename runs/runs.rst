@@ -509,3 +509,13 @@ global routing, and the DRC count that of detailed routing.
      - 17 after the ECO, 0 after the rerouting and each antenna round
      - 94,105 plus 39 plus 376 diodes
      - eco-8.rst
+   * - signoff-6
+     - clean clone of b0676a5 (the tree of 8b44ea7), ``make signoff``, 8 threads; not finished
+     - detailed routing and the ECO's routing when the work landed
+     - -1.231 (third global route)
+     - -187.3 (third global route)
+     - +0.408 / +0.088 (third global route)
+     - 684 / 735 / 1,379
+     - 351 after detailed routing; 328 in the ECO's routing
+     - 94,105
+     - signoff-6.rst

@@ -23,9 +23,18 @@ detours and shorts. A new cycle schedule has been drawn and reviewed (review fin
 kept in the history with run place-5), and its first subset built (run place-6), but that subset read
 -2.548 ns at placement and its mutant score fell to 24 of 30, so it is not on the main line.
 
-Since signoff-5 the default flow ends with a hold ECO on the routed database. Run on signoff-5's
-routing (run eco-3, flow of c9cd335) it added three hold buffers in 10 min 35 s and no router violation of its own, but
-no whole run has used it yet.
+Since signoff-5 the default flow ends with three stages on the routed database, each in a session
+of its own: an ECO (hold repair, and setup repair by sizing where `ECO_STEPS` names it), a rerouting
+stage that gives each net left with router violations new guides that keep out of the SRAMs, and
+up to three rounds of antenna diodes on the routed wires. On signoff-5's layout the ECO with setup
+repair, the rerouting and two antenna rounds pass routing, antenna, drc and lvs at sign-off and
+bring setup from -0.696 ns on 88 endpoints to -0.073 ns on 2 (run eco-7); no whole run has used
+these stages yet.
+
+**Release 1.0 is not made.** The whole run of the release candidate (run signoff-6, the tree of
+8b44ea7) had not reached the GDS when this work landed. Its synthesis gave a netlist that differs
+from signoff-5's in 22 instance names, since Yosys's output is not repeatable from run to run, and
+that placement routed far worse (351 router violations after detailed routing, against 19).
 
 ## Targets against measured results
 
@@ -34,7 +43,7 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
 
 | target (the specification's limit) | measured | source | status |
 |---|---|---|---|
-| core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | routed, sign-off reads -0.696 ns (TNS -27.82 ns, 88 of 8,090 endpoints); signoff-3 read -1.108 ns | run signoff-5 (b2dcd61) | open |
+| core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | routed, sign-off reads -0.696 ns (TNS -27.82 ns, 88 of 8,090 endpoints); signoff-3 read -1.108 ns; on the same layout the ECO's setup repair by sizing reads -0.073 ns on 2 endpoints at sign-off (trial) | run signoff-5 (b2dcd61); trial eco-7 (7d819bc) | open |
 | hold at ss and ff, 50 ps uncertainty | met in every mode and corner at sign-off | run signoff-5 (b2dcd61) | met |
 | APB 40 MHz asynchronous, scan shift 20 MHz | constrained in the func, shift and capture SDCs; functional mode holds scan_enable low, shift mode times it live; sign-off passes sdc 30/30, constrained 26/26, exceptions 3/3 and crossings | run signoff-5 (b2dcd61), constraints of 5b2a887 | met |
 | full scan, nine chains, none on two clocks or ending on a synchroniser | 8 clk chains of 468 or 469 flops and a pclk chain of 88; shift simulation passes on the routed netlist (3,833 flops) | run signoff-5 (b2dcd61), `make check-scan` | met |
@@ -47,7 +56,7 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
 | core-domain skew within 0.6 ns, SRAM clk0 pins included | routed, the own check reads 1.269 ns at ss and 0.514 ns at ff with the SPEF; sign-off reads port register skew of 0.712 ns on 25 of 188 port registers and clock-pin slew of 242 ps at tt on 127 pins | run signoff-5 (b2dcd61) | open |
 | aspect ratio 1.0 to 1.3 at 46% utilization; outline at most 3,100,000 um2 | core 1,643.12 x 1,816.96 um, aspect 1.106, die 1,663.36 x 1,838.72 um (3,058,453 um2); utilization 43.8% at placement (route-3) | run signoff-5 (b2dcd61, sign-off goals 3 of 3) | met |
 | pin sides (streams west, results east, APB and trigger south, test north) | 266 signal pins on their planned edges | run signoff-5 (b2dcd61, floorplan check) | met |
-| signals on met1 to met4, grid on met4 and met5 | detailed routing left 19 violations on one net (net4565, across SRAM u_bank_0.u_half_1), so routing, drc (2) and lvs fail; 55 nets over the antenna ratio | run signoff-5 (b2dcd61) | open (routing, drc, lvs, antennas) |
+| signals on met1 to met4, grid on met4 and met5 | detailed routing left 19 violations on one net (net4565, across SRAM u_bank_0.u_half_1), so routing, drc (2) and lvs fail; 55 nets over the antenna ratio; the rerouting and antenna stages now in the flow clear all four on that layout (routing, antenna, drc and lvs pass at sign-off in trial eco-7) | run signoff-5 (b2dcd61); trials reroute-1, antenna-2 and eco-7 (2da037a, 7d819bc) | open (routing, drc, lvs, antennas) until a whole run passes them |
 | static IR drop 3% per rail at 8 mW per macro | 0.122% (1.95 mV) | run signoff-5 (b2dcd61) | met |
 | store of 2,048 words, no 512x32 macro | 8 x 256x32, 2,048 words | run signoff-5 (b2dcd61), `make check-store` | met |
 | planned size about 94,000 cells (sign-off allows 188,000) | 94,105 cells after synthesis with LANES = 8, 90,697 counted by sign-off | run signoff-5 (b2dcd61) | met |
@@ -62,18 +71,22 @@ notes).
 Open, each with its figure in `signoff/pending` and its runs in `runs/`:
 
 - Setup: logic depth in the Newton back end and the basis (runs place-5 to place-7, signoff-5).
-- Routing, drc and lvs: one net shorted across an SRAM in every whole run (signoff-3, -4 and -5);
-  run signoff-5's is a stream input's chain from the west bank gap to a capture register placed in
-  the channel below the macro.
-- Antennas, slew and SRAM dout load (review finding R10): runs signoff-5 and route-22.
+- Routing, drc, lvs and antennas: one net shorted across an SRAM in every whole run (signoff-3, -4
+  and -5) and 55 antenna nets in signoff-5; the rerouting and antenna stages added since clear them
+  on signoff-5's layout (runs reroute-1, antenna-2 and eco-7), but no whole run has used them yet.
+- Slew and SRAM dout load (review finding R10): runs signoff-5 and route-22; the ECO's slew repair halves the slew misses but slows two read-data nets by up to 2.4 ns once routed (runs eco-5 and eco-8), so it is not in the default flow.
 - Clock skew, port register skew and clock-pin slew: a tree laid out from the floorplan (run cts-3)
   meets every figure at the tree stage but overflows at the first global route; with fewer leaf-gate
   copies (run cts-4) the overflow is gone but setup, skew at ss and clock-pin slew are worse than
   the default tree's, so neither is in the default flow.
 - Idle power and detours: the channel, margin and fence placement of run route-22 meets idle power
   and cuts the detour-prone nets, but costs setup from the tree stage on (runs route-22 and route-23).
-- The ECO on the routed database: the default flow runs it for hold only, which routes in with the
-  other wires kept (run eco-2); a whole repair's rerouting has not been measured.
+- The ECO on the routed database: setup repair by sizing closes most of the setup miss on
+  signoff-5's layout (run eco-7); rebuffering in the ECO stops on RSZ-0074 (run eco-6).
+- Repeatability: Yosys's netlist changes from run to run in about 22 instance names, and the layout
+  with it; the whole run of the release candidate, whose netlist differed from signoff-5's only in
+  such names, placed and routed far worse (run signoff-6).
+- Release 1.0: not made (see above).
 
 ## Layout of the repository
 
@@ -106,7 +119,8 @@ under `build/kit/`.
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/mme_engine/` |
 | `make gds` | the rest of the flow: scan stitching, clock tree and repair, a first global route, a buffer at every switching port with clock, slew, setup and hold repair on its parasitics (`flow/route_repair.tcl`), a second global route with three rounds of antenna diodes, a second repair round, a third global route with its own antenna rounds, detailed routing, the hold ECO on the routed database (extraction in its own session, the changed nets routed with every other wire kept), the nets that routing left with violations routed again with new guides that keep out of the SRAMs (`flow/reroute.tcl`), up to three rounds of antenna diodes on the routed wires until none is over the ratio (`flow/antenna.tcl`), fill, netlist, SPEF and GDS |
 | `make signoff PLACE_SOURCE=store_buffers` (or `stream_registers`) | the flow with a buffer at the strip end of each SRAM channel for the write data (and, with `stream_registers`, the stream-input registers beside their pins) ahead of placement; measured in runs route-19 and route-21, not in the default flow |
-| `make eco ECO_STEPS="clock slew setup hold"` | the ECO with every repair in place of hold alone; its rerouting with kept wires has not been measured |
+| `make antenna ECO_STEPS="setup hold"` | the ECO with setup repair by sizing as well as hold, then the rerouting and antenna stages (run eco-7); `slew` and `clock` name the other repairs (runs eco-5 and eco-8 for slew) |
+| `make routed-timing ROUTED_DB=... ROUTED_TIMING_OUT=...` | setup, hold and slew of an already routed database on the ECO's extraction, for trials that stop short of the final stage |
 | `make signoff` | everything through the GDS, then the whole `signoff run signoff/mme_engine.toml --record` and `make -k checks` (outside CI; 3 h 4 min at 8 threads for run signoff-5, 2 h 12 min of it to the GDS, before the hold ECO, the rerouting and the antenna rounds joined the flow) |
 | `make handoff [HANDOFF_RUN=NAME]` | the views for chip integration from the final database (GDS, abstract LEF, pin table, netlist with supply pins, a Liberty model at ss, tt and ff, SPEF at max, nom and min, each mode's SDC), checked against each other and the database at every corner, with a manifest naming the run and the commit; see the integration notes |
 | `make checks` | the own checks on the final netlist and database (skew at ss and ff, port register skew and clock-pin slew, store words, four-state reset, clock gating, scan shift, idle power, floorplan, detours) |
