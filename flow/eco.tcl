@@ -133,6 +133,7 @@ if {"slew" in $eco_steps} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   report_corners "slew repaired"
 }
+if {[info exists ::env(ECO_SETUP_MARGIN)]} { set eco_setup_margin $::env(ECO_SETUP_MARGIN) }
 if {"setup" in $eco_steps} {
   set setup_options {}
   if {$eco_setup_skip_buffering} { lappend setup_options -skip_buffering }
