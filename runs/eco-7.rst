@@ -2,7 +2,7 @@ eco-7: setup repair by sizing in the ECO, then rerouting, antenna rounds and sig
 =====================================================================================
 
 Source: eco-3's inputs (signoff-5's route.odb, clean checkout of b2dcd61, and the ECO's extraction)
-and the stages of 7d819bc from the ECO on, with ``ECO_STEPS="setup hold"`` (sizing and pin swaps
+and the stages of 60b179e from the ECO on, with ``ECO_STEPS="setup hold"`` (sizing and pin swaps
 only, ``eco_setup_skip_buffering``; setup margin 0.05 ns), ``make antenna`` at 3 threads: 99 min
 24 s for the ECO, the rerouting and two antenna rounds. Then the final stage and GDS at 4 threads,
 and ``signoff run`` on that build from the project's checkout with the lock compared (``-j 4``,

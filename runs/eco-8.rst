@@ -2,7 +2,7 @@ eco-8: slew, setup and hold repair in the ECO, then rerouting and antenna rounds
 ================================================================================
 
 Source: eco-3's inputs (signoff-5's route.odb, clean checkout of b2dcd61, and the ECO's extraction)
-and the stages of 7d819bc from the ECO on, with ``ECO_STEPS="slew setup hold"`` (setup by sizing
+and the stages of 60b179e from the ECO on, with ``ECO_STEPS="slew setup hold"`` (setup by sizing
 and pin swaps only), ``make antenna`` at 3 threads: 100 min 1 s. Timing after routing by ``make
 routed-timing`` (the ECO's extraction with the kit's rules).
 

@@ -490,7 +490,7 @@ global routing, and the DRC count that of detailed routing.
      - 94,105 plus 39 plus 368 diodes
      - eco-5.rst
    * - eco-7
-     - eco-3's inputs, the stages of 7d819bc from the ECO on with ``ECO_STEPS="setup hold"``, 3 threads; final stage and sign-off
+     - eco-3's inputs, the stages of 60b179e from the ECO on with ``ECO_STEPS="setup hold"``, 3 threads; final stage and sign-off
      - ECO, rerouting, two antenna rounds, GDS and sign-off (FAIL only on record; open slack, clocks, electrical)
      - -0.073 (sign-off)
      - -0.10 (sign-off)
@@ -500,7 +500,7 @@ global routing, and the DRC count that of detailed routing.
      - 94,105 plus 3 plus 383 diodes
      - eco-7.rst
    * - eco-8
-     - eco-3's inputs, the stages of 7d819bc from the ECO on with ``ECO_STEPS="slew setup hold"``, 3 threads
+     - eco-3's inputs, the stages of 60b179e from the ECO on with ``ECO_STEPS="slew setup hold"``, 3 threads
      - ECO, rerouting and two antenna rounds
      - -2.447 (extracted after routing)
      - -33.67 (extracted after routing)
@@ -510,7 +510,7 @@ global routing, and the DRC count that of detailed routing.
      - 94,105 plus 39 plus 376 diodes
      - eco-8.rst
    * - signoff-6
-     - clean clone of b0676a5 (the tree of 8b44ea7), ``make signoff``, 8 threads; not finished
+     - clean clone of b0676a5 (the tree of 3363d22), ``make signoff``, 8 threads; not finished
      - detailed routing and the ECO's routing when the work landed
      - -1.231 (third global route)
      - -187.3 (third global route)

@@ -1,7 +1,7 @@
 signoff-6: the whole make signoff of the release candidate (not finished)
 =========================================================================
 
-Source: a clean clone of b0676a5, whose tree is that of 8b44ea7 on the main line (the commit was
+Source: a clean clone of b0676a5, whose tree is that of 3363d22 on the main line (the commit was
 reworded before it landed, since this run did not finish), ``make signoff`` at the Makefile's 8
 threads, started 15:04 UTC on 2026-12-25 and still running when the session's work landed.
 

@@ -32,7 +32,7 @@ bring setup from -0.696 ns on 88 endpoints to -0.073 ns on 2 (run eco-7); no who
 these stages yet.
 
 **Release 1.0 is not made.** The whole run of the release candidate (run signoff-6, the tree of
-8b44ea7) had not reached the GDS when this work landed. Its synthesis gave a netlist that differs
+3363d22) had not reached the GDS when this work landed. Its synthesis gave a netlist that differs
 from signoff-5's in 22 instance names, since Yosys's output is not repeatable from run to run, and
 that placement routed far worse (351 router violations after detailed routing, against 19).
 
@@ -43,7 +43,7 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
 
 | target (the specification's limit) | measured | source | status |
 |---|---|---|---|
-| core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | routed, sign-off reads -0.696 ns (TNS -27.82 ns, 88 of 8,090 endpoints); signoff-3 read -1.108 ns; on the same layout the ECO's setup repair by sizing reads -0.073 ns on 2 endpoints at sign-off (trial) | run signoff-5 (b2dcd61); trial eco-7 (7d819bc) | open |
+| core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | routed, sign-off reads -0.696 ns (TNS -27.82 ns, 88 of 8,090 endpoints); signoff-3 read -1.108 ns; on the same layout the ECO's setup repair by sizing reads -0.073 ns on 2 endpoints at sign-off (trial) | run signoff-5 (b2dcd61); trial eco-7 (60b179e) | open |
 | hold at ss and ff, 50 ps uncertainty | met in every mode and corner at sign-off | run signoff-5 (b2dcd61) | met |
 | APB 40 MHz asynchronous, scan shift 20 MHz | constrained in the func, shift and capture SDCs; functional mode holds scan_enable low, shift mode times it live; sign-off passes sdc 30/30, constrained 26/26, exceptions 3/3 and crossings | run signoff-5 (b2dcd61), constraints of 5b2a887 | met |
 | full scan, nine chains, none on two clocks or ending on a synchroniser | 8 clk chains of 468 or 469 flops and a pclk chain of 88; shift simulation passes on the routed netlist (3,833 flops) | run signoff-5 (b2dcd61), `make check-scan` | met |
@@ -56,7 +56,7 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
 | core-domain skew within 0.6 ns, SRAM clk0 pins included | routed, the own check reads 1.269 ns at ss and 0.514 ns at ff with the SPEF; sign-off reads port register skew of 0.712 ns on 25 of 188 port registers and clock-pin slew of 242 ps at tt on 127 pins | run signoff-5 (b2dcd61) | open |
 | aspect ratio 1.0 to 1.3 at 46% utilization; outline at most 3,100,000 um2 | core 1,643.12 x 1,816.96 um, aspect 1.106, die 1,663.36 x 1,838.72 um (3,058,453 um2); utilization 43.8% at placement (route-3) | run signoff-5 (b2dcd61, sign-off goals 3 of 3) | met |
 | pin sides (streams west, results east, APB and trigger south, test north) | 266 signal pins on their planned edges | run signoff-5 (b2dcd61, floorplan check) | met |
-| signals on met1 to met4, grid on met4 and met5 | detailed routing left 19 violations on one net (net4565, across SRAM u_bank_0.u_half_1), so routing, drc (2) and lvs fail; 55 nets over the antenna ratio; the rerouting and antenna stages now in the flow clear all four on that layout (routing, antenna, drc and lvs pass at sign-off in trial eco-7) | run signoff-5 (b2dcd61); trials reroute-1, antenna-2 and eco-7 (2da037a, 7d819bc) | open (routing, drc, lvs, antennas) until a whole run passes them |
+| signals on met1 to met4, grid on met4 and met5 | detailed routing left 19 violations on one net (net4565, across SRAM u_bank_0.u_half_1), so routing, drc (2) and lvs fail; 55 nets over the antenna ratio; the rerouting and antenna stages now in the flow clear all four on that layout (routing, antenna, drc and lvs pass at sign-off in trial eco-7) | run signoff-5 (b2dcd61); trials reroute-1, antenna-2 and eco-7 (2da037a, 60b179e) | open (routing, drc, lvs, antennas) until a whole run passes them |
 | static IR drop 3% per rail at 8 mW per macro | 0.122% (1.95 mV) | run signoff-5 (b2dcd61) | met |
 | store of 2,048 words, no 512x32 macro | 8 x 256x32, 2,048 words | run signoff-5 (b2dcd61), `make check-store` | met |
 | planned size about 94,000 cells (sign-off allows 188,000) | 94,105 cells after synthesis with LANES = 8, 90,697 counted by sign-off | run signoff-5 (b2dcd61) | met |
