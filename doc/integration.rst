@@ -7,21 +7,20 @@ Integration notes
 east edges and the logic in the strip between them. Signals route on met1 to
 met4 inside the block, and its power grid uses met4 and met5.
 
-**The block is not signed off.** The views described here come from the
-routed layout of run signoff-5 (the whole ``make signoff`` of commit
-b2dcd61), whose sign-off verdict was SIGNOFF OPEN. Routing, drc and lvs are
-open on one stream-input net (``net4565``) routed across SRAM
-``u_bank_0.u_half_1``, where it shorts to the macro and to the supplies.
-Setup at ss, antennas, slew and capacitance, port register skew and
-clock-pin slew are open, and so are the block's own checks of core skew,
-idle power and detours. Hold is met in every mode and corner. Every open
-item is listed with its figure in the sign-off pending list
-(``signoff/pending``). Until one sign-off run passes every check, these
-views serve floorplanning and early chip timing only.
+**The block is not signed off.** The views described here are those of
+release 1.0, built from the routed layout of run signoff-6 (the whole ``make
+signoff`` of the tree of commit 3363d22), whose sign-off verdict was SIGNOFF
+OPEN. Routing, antennas, DRC and LVS pass and hold is met in every mode and
+corner. Setup at ss, slew and capacitance, port register skew and clock-pin
+slew are open, and so are the block's own checks of core skew, idle power
+and detours. Every open item is listed with its figure in the sign-off
+pending list (``signoff/pending``). Until one sign-off run passes every
+check, these views serve floorplanning and chip timing with those misses
+known.
 
 Every figure below names its source. "Hand-off views" means the views that
-``make handoff HANDOFF_RUN="signoff-5 (b2dcd61)"`` built from signoff-5's
-final database at commit e7ef470.
+``make handoff HANDOFF_RUN="signoff-6 (3363d22)"`` built from signoff-6's
+final database at that commit.
 
 
 Outline and pins
@@ -29,7 +28,7 @@ Outline and pins
 
 The outline is 1,663.36 x 1,838.72 um (3.058 mm²) with its origin at the
 south-west corner, and the core sits 10.12 um inside the west and east edges
-and 10.88 um inside the south and north edges (run signoff-5, commit b2dcd61). The macro is
+and 10.88 um inside the south and north edges (run signoff-6, commit 3363d22). The macro is
 ``CLASS BLOCK`` and its LEF states no symmetry, so it is placed as drawn
 (R0), with the met5 stripes running east to west.
 
@@ -38,7 +37,7 @@ edge. Offsets are measured along the edge from the south-west corner to the
 pin's centre. The LEF holds the exact shapes, and the hand-off folder's
 ``mme_engine_pins.csv`` lists every shape with its side, layer and offset.
 
-.. list-table:: Signal pins (hand-off views)
+.. list-table:: Signal pins (hand-off views of run signoff-6, commit 3363d22)
    :header-rows: 1
    :widths: 9 9 13 47 22
 
@@ -105,7 +104,7 @@ stripes cross the whole block and land on the macros' met4 power bars. The
 chip grid feeds the block at the met5 stripe ends on the west and east
 edges, which the LEF gives as 1.6 x 1.6 um supply pins.
 
-.. list-table:: Supply pins (hand-off views)
+.. list-table:: Supply pins (hand-off views of run signoff-6, commit 3363d22)
    :header-rows: 1
    :widths: 12 12 18 58
 
@@ -124,11 +123,11 @@ edges, which the LEF gives as 1.6 x 1.6 um supply pins.
 
 Both ends of every stripe must be tied to the chip grid, since the block's
 static drop was analysed with every stripe end as a feed point. With 8 mW per
-macro at full load the drop on ``VDD`` is 0.122% (1.95 mV) of the 1.60 V ss
-supply, against the specification's 3% per rail (run signoff-5, commit
-b2dcd61). That figure rests on the 8 mW per macro, which is an assumed load
+macro at full load the drop on ``VDD`` is 0.121% (1.94 mV) of the 1.60 V ss
+supply, against the specification's 3% per rail (run signoff-6, commit
+3363d22). That figure rests on the 8 mW per macro, which is an assumed load
 and not an extracted one, so it is an estimate. Sign-off's workload run on
-signoff-5 reads 78.2 mW for the block, of which 68.8 mW is in the macros
+signoff-6 reads 78.6 mW for the block, of which 68.8 mW is in the macros
 (also an estimate, for the same reason). The
 drop is measured from the block's own feed points, so the chip's drop up to
 those points comes on top, and the chip's limit has to be shared between the
@@ -146,15 +145,16 @@ them. Inside the block each macro has a 4 um halo and soft blockages at its
 channel mouths, and none of that concerns the chip.
 
 We suggest a routing halo of at least 10 um around the outline at the chip
-level. The signal pins sit at a pitch of 1.36 um on met3 along the west and
-east edges and 0.92 um on met2 along the south and north edges, and they
-need room to fan out from there.
+level. In the hand-off views of run signoff-6 (commit 3363d22) the signal
+pins sit at a pitch of 1.36 um on met3 along the west and east edges and
+0.92 um on met2 along the south and north edges, and they need room to fan
+out from there.
 
 
 Clocks
 ======
 
-.. list-table::
+.. list-table:: Clocks (entry offsets from the hand-off views of run signoff-6, commit 3363d22)
    :header-rows: 1
    :widths: 12 20 20 48
 
@@ -192,7 +192,7 @@ clock pin's minimum and maximum clock tree path. The table gives those
 paths, without any derate, and the mean arrival at the registers (midway
 between the early and the late arrival) that the port budgets count from.
 
-.. list-table:: Insertion delay (hand-off views, run signoff-5, commit b2dcd61)
+.. list-table:: Insertion delay (hand-off views, run signoff-6, commit 3363d22)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -204,35 +204,35 @@ between the early and the late arrival) that the port budgets count from.
      - ``pclk`` max
      - ``pclk`` mean
    * - ss_100C_1v60
-     - 4.54 ns
-     - 6.08 ns
-     - 5.363 ns
-     - 1.22 ns
-     - 1.43 ns
-     - 1.305 ns
+     - 5.32 ns
+     - 7.12 ns
+     - 6.211 ns
+     - 1.23 ns
+     - 1.44 ns
+     - 1.297 ns
    * - tt_025C_1v80
-     - 2.60 ns
-     - 3.40 ns
-     - 2.945 ns
-     - 0.67 ns
+     - 3.07 ns
+     - 3.86 ns
+     - 3.398 ns
+     - 0.68 ns
      - 0.81 ns
-     - 0.712 ns
+     - 0.708 ns
    * - ff_n40C_1v95
-     - 1.73 ns
-     - 2.24 ns
-     - 1.929 ns
+     - 2.03 ns
+     - 2.52 ns
+     - 2.222 ns
      - 0.45 ns
-     - 0.54 ns
-     - 0.476 ns
+     - 0.55 ns
+     - 0.474 ns
 
 The spread of the core tree is larger than the specification's 0.6 ns at
-ss. The block's own skew check on signoff-5's layout and SPEF reads 1.269 ns
-at ss over 3,753 sinks, with the eight SRAM ``clk0`` pins at 6.380 to
-6.500 ns from the pin, and 0.514 ns at ff. Sign-off reads a port register
-skew of 0.712 ns at ss on 25 of the 188 port registers of ``clk`` and a
-clock-pin slew of 242 ps at tt on 127 pins (run signoff-5, commit b2dcd61).
-All three are open items. The ``clk`` pin loads the chip's clock driver with
-0.277 pF in the ss model (0.231 pF at ff).
+ss. The block's own skew check on signoff-6's layout and SPEF (commit
+3363d22) reads 1.362 ns at ss over 3,753 sinks, with the eight SRAM ``clk0``
+pins at 7.400 to 7.419 ns from the pin, and 0.505 ns at ff. Sign-off reads a port register skew of 0.591 ns at ss on 18 of the
+187 port registers of ``clk`` and a clock-pin slew of 336 ps at tt on 101
+pins (run signoff-6, commit 3363d22). All three are open items. The ``clk``
+pin loads the chip's clock driver with 0.349 pF in the ss model of run
+signoff-6 (0.286 pF at ff).
 
 
 Resets
@@ -276,7 +276,7 @@ The block has full scan with nine chains, stitched by location after
 placement. No chain mixes clocks, and none ends on the first stage of a
 synchroniser.
 
-.. list-table:: Scan chains (run signoff-5, shift simulation on its netlist)
+.. list-table:: Scan chains (run signoff-6, shift simulation on its netlist)
    :header-rows: 1
    :widths: 14 14 18 54
 
@@ -296,7 +296,7 @@ synchroniser.
 
 A full load takes 469 shift cycles, 23.45 us at the 20 MHz shift clock, and
 the 3,833 scan flip-flops shift as expected on the routed netlist of
-signoff-5 (commit b2dcd61). The modes are set by two static pins.
+signoff-6 (commit 3363d22). The modes are set by two static pins.
 
 .. list-table:: Test modes
    :header-rows: 1
@@ -383,17 +383,17 @@ port. Every port is driven as by a ``sky130_fd_sc_hd__buf_4`` and loaded with
      - 39.625 ns
 
 The Liberty models count from the clock pin instead, with the tree inside
-the arcs. For example, the ss model gives ``result_data`` a clock-to-output
-of up to 8.67 ns from the ``clk`` pin at 10.8 fF. Less the mean arrival of
-5.363 ns that leaves 3.31 ns inside the block, within the 5.925 ns of the
-budget. The input hold arcs are large for the same reason. At ss the
-``voltage_*`` and ``angle_*`` inputs must be held up to 3.98 and 4.55 ns
-after the ``clk`` edge at the pin, which a sender on the chip's own clock
+the arcs. For example, the ss model of run signoff-6 gives ``result_data`` a
+clock-to-output of up to 9.03 ns from the ``clk`` pin at 10.8 fF. Less the
+mean arrival of 6.211 ns that leaves 2.81 ns inside the block, within the
+5.925 ns of the budget. The input hold arcs are large for the same reason.
+At ss the ``voltage_*`` and ``angle_*`` inputs must be held up to 4.19 and
+4.97 ns after the ``clk`` edge at the pin, which a sender on the chip's own clock
 meets only if its clock arrives about as late as the block's registers'
 clock. We expect the chip to balance its tree against the block's clock tree
 path rather than to pad the data.
 
-.. list-table:: Model arcs by interface (hand-off views, run signoff-5, commit b2dcd61)
+.. list-table:: Model arcs by interface (hand-off views, run signoff-6, commit 3363d22)
    :header-rows: 1
    :widths: 30 10 20 20 20
 
@@ -404,45 +404,45 @@ path rather than to pad the data.
      - Clock-to-output at ss / ff
    * - ``voltage_*`` in, ``step_trigger``
      - ``clk``
-     - -0.161 ns
-     - 3.978 ns
+     - -0.322 ns
+     - 4.497 ns
      -
    * - ``angle_*`` in
      - ``clk``
-     - -1.403 ns
-     - 4.548 ns
+     - -1.940 ns
+     - 4.972 ns
      -
    * - ``result_ready``
      - ``clk``
-     - -0.716 ns
-     - 3.567 ns
+     - 0.287 ns
+     - 4.300 ns
      -
    * - ``voltage_ready``, ``angle_ready``
      - ``clk``
      -
      -
-     - 6.95 to 7.30 / 2.55 to 2.74 ns
+     - 7.64 to 8.08 / 2.83 to 3.03 ns
    * - ``result_valid``, ``result_data``
      - ``clk``
      -
      -
-     - 6.52 to 8.67 / 2.35 to 3.20 ns
+     - 7.28 to 9.03 / 2.59 to 3.29 ns
    * - ``psel``, ``pwrite``, ``paddr``, ``pwdata``
      - ``pclk``
-     - 1.928 ns
-     - 0.011 ns
+     - 2.059 ns
+     - -0.038 ns
      -
    * - ``prdata``, ``pready``, ``pslverr``
      - ``pclk``
      -
      -
-     - 2.13 to 3.48 / 0.74 to 1.16 ns
+     - 2.18 to 3.45 / 0.76 to 1.15 ns
 
 Clock-to-output figures are interpolated in the tables at 10.8 fF, and a
 negative setup means that the data may arrive after the clock edge at the
-pin. The block's own sign-off reads -0.696 ns of setup at ss on 88 of 8,090
-endpoints, all on paths between registers inside the block, and meets hold
-in every mode and corner (run signoff-5, commit b2dcd61).
+pin. The block's own sign-off reads -0.942 ns of setup at ss on 171 of 8,089
+endpoints, the worst on a path between registers inside the block, and meets
+hold in every mode and corner (run signoff-6, commit 3363d22).
 
 
 Timing models
@@ -464,12 +464,12 @@ listed the supplies as plain inputs and given the cells' area.
 The models hold no on-chip variation derate, and their setup and hold arcs
 are single values, so the chip's derate reaches only the clock-to-output
 arcs. On the netlist with the SPEF, with the block's 5% derate, the port
-slack is up to 0.401 ns (setup) and 0.470 ns (hold) smaller at ss than
-through the model, 0.220 and 0.263 ns at tt and 0.144 and 0.173 ns at ff. The
+slack is up to 0.496 ns (setup) and 0.493 ns (hold) smaller at ss than
+through the model, 0.260 and 0.274 ns at tt and 0.170 and 0.180 ns at ff. The
 chip must keep that much margin at the block's inputs, or time the block
-from its netlist and SPEF. Without the derate the two agree within 0.043 ns
-at ss, 0.028 ns at tt and 0.020 ns at ff, worst at ``result_data[51]``
-(hand-off views, run signoff-5, commit b2dcd61).
+from its netlist and SPEF. Without the derate the two agree within 0.049 ns
+at ss, 0.031 ns at tt and 0.023 ns at ff, worst at the hold of
+``result_valid`` (hand-off views, run signoff-6, commit 3363d22).
 
 Two kinds of port are not represented well by the models. The reset pins
 carry a setup arc made from the 12.5 ns assertion bound, which the chip
@@ -610,16 +610,18 @@ fault stops it.
 
 The small top (``mme_engine_top``, one instance with every port brought
 out) is written at run time into the build folder's ``handoff_work``
-folder, with the port slack of both sides. On the views of run signoff-5
-(b2dcd61) all three corners pass at commit e7ef470. Each SPEF annotates
-every driver that has a load. The 761 drivers without one have no wire to extract. They are the 256
-outputs of the unused SRAM read ports, 293 dummy clock loads, 154 tie-cell
-outputs, 55 buffers whose outputs drive nothing, which the flow leaves in
-place, the two supply nets and the unread ``penable``.
+folder, with the port slack of both sides. On the views of run signoff-6,
+built at its own commit 3363d22, all three corners pass. Each SPEF annotates
+every driver that has a load. The 746 drivers without one have no wire to
+extract. They are the 256 outputs of the unused SRAM read ports, 287 dummy
+clock loads, 154 tie-cell outputs, 46 buffers whose outputs drive nothing,
+which the flow leaves in place, the two supply nets and the unread
+``penable``.
 
 The checks were seen to fail on the views of run signoff-5 (b2dcd61) with a
 fault put in by hand, in a scratch copy of the hand-off folder with the
-other views linked in, at commit e7ef470.
+other views linked in, at commit e7ef470. These fault checks were not
+repeated on the views of run signoff-6.
 
 .. list-table::
    :header-rows: 1

@@ -510,12 +510,22 @@ global routing, and the DRC count that of detailed routing.
      - 94,105 plus 39 plus 376 diodes
      - eco-8.rst
    * - signoff-6
-     - clean clone of b0676a5 (the tree of 3363d22), ``make signoff``, 8 threads; not finished
-     - detailed routing and the ECO's routing when the work landed
-     - -1.231 (third global route)
-     - -187.3 (third global route)
-     - +0.408 / +0.088 (third global route)
+     - clean clone of the tree of 3363d22, ``make signoff``, 8 threads (release 1.0)
+     - GDS, sign-off (SIGNOFF OPEN) and the own checks
+     - -0.942 (sign-off)
+     - -53.19 (sign-off)
+     - met (sign-off)
      - 684 / 735 / 1,379
-     - 351 after detailed routing; 328 in the ECO's routing
+     - 351 after detailed routing, 394 after the ECO, 0 after the rerouting
      - 94,105
      - signoff-6.rst
+   * - eco-9
+     - eco-3's inputs, the stages from the ECO on with ``ECO_STEPS="setup hold" ECO_SETUP_MARGIN=0.15``, 6 threads
+     - ECO, rerouting and two antenna rounds
+     - -0.003 (extracted after routing)
+     - -0.003 (extracted after routing)
+     - +0.441 / +0.112 (extracted after routing)
+     - n/a
+     - 16 after the ECO (net4565), 0 after the rerouting and each antenna round
+     - 94,105 plus 3 plus 376 diodes
+     - eco-9.rst
