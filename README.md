@@ -7,14 +7,45 @@ Newton iteration on harmonic flux maps held in SRAM, and returns the three phase
 torque. It is one flat block on sky130hd at 80 MHz, with eight 256x32 SRAM macros in two columns and
 the logic in the strip between them.
 
-**The block is not signed off.** The latest whole `make signoff` from a clean checkout (run
-signoff-5, commit b2dcd61) reads SIGNOFF OPEN: 22 checks pass, and routing, drc, lvs, antenna,
-slack, clocks and electrical are open. Setup misses by 0.696 ns at ss, detailed routing leaves one
-net shorted across an SRAM, 55 nets break the antenna ratio, and slew, clock slew and port register
-skew are over their limits; hold is met in every mode and corner. Of the own checks, store words, four-state reset, clock gating, scan shift and the floorplan pass, and skew (1.269 ns at ss, 0.514 ns at ff), idle power (18.7%) and the detour check (185 nets) fail.
-Every open item is a row of `signoff/pending` with its figure and cause; the runs are in `runs/`.
+**The block is not signed off.** Release 1.0 is delivered with three sign-off items and four own
+checks open. Its run of record is signoff-6, one `make signoff` from a clean checkout of 3363d22's
+tree at 8 threads, whose verdict reads "SIGNOFF OPEN mme_engine (not signed off): 26 passed; open:
+slack, clocks, electrical". Setup misses by 0.942 ns at ss on 171 of 8,089 endpoints, 574 pins
+are over the slew limit and 12 over capacitance, and port register skew and clock-pin slew are
+over their bars. Routing, antennas, DRC and LVS pass, and hold is met in every mode and corner. Of
+the own checks, store words, four-state reset, clock gating, scan shift and the floorplan pass,
+and skew (1.362 ns at ss), clock-pin slew at tt in the clock-port check (346 ps, 107 pins over 150 ps), idle power (19.1%) and the detour check (142 nets) fail.
+Every open item is a row of `signoff/pending` with its figure and cause, and the runs are in `runs/`.
 
-![routed layout of run signoff-5, the whole make signoff of b2dcd61: two columns of four SRAM macros, logic in the centre strip](runs/signoff-5.png)
+![routed layout of run signoff-6, the whole make signoff of release 1.0: two columns of four SRAM macros, logic in the centre strip](runs/signoff-6.png)
+
+## Release 1.0
+
+Delivered from run signoff-6 (tree of 3363d22, `make signoff` at 8 threads, 3 h 23 min to the GDS
+and SIGNOFF OPEN half an hour later): the GDS, the abstract LEF, the pin table, the netlist with
+supply pins, Liberty models at ss, tt and ff, SPEF at max, nom and min, and the func, shift and
+capture SDCs, all built by `make handoff HANDOFF_RUN="signoff-6 (3363d22)"` from that run's build,
+whose checks pass at every corner. The integration notes describe the views. Open at release:
+
+| item | figure (run signoff-6) |
+|---|---|
+| setup at ss | -0.942 ns on 171 of 8,089 endpoints, TNS -53.19 ns |
+| slew and capacitance | 574 pins over 0.75 ns at ss, 12 over capacitance |
+| port register skew, clock-pin slew | 0.591 ns on 18 of 187 port registers, 336 ps at tt on 101 pins |
+| core skew (own check) | 1.362 ns at ss, 0.505 ns at ff, against 0.6 ns |
+| idle power (own check) | 19.1%: 3.108 mW halted against 16.262 mW in the sustained workload, standard cells, routed netlist with its SPEF at ss |
+| detours (own check) | 142 nets routed over twice their half-perimeter and 500 um beyond it |
+
+The flow of this release ends with three stages on the routed database: a hold ECO, a rerouting
+stage that gives each net left with router violations new guides that keep out of the SRAMs, and
+up to three rounds of antenna diodes on the routed wires. In signoff-6 the rerouting took 394
+router violations on 12 nets to none, and two antenna rounds took 44 antenna nets to none.
+
+Signoff-6's placement read 0.9 ns worse than signoff-5's, although the RTL, the flow up to routing
+and the thread count were the same. The two netlists differ only in 22 instance names (checks/same_netlist.py), since
+Yosys's netlist changes from run to run, and the placement differs with them. The next step for setup is the ECO's setup repair by
+sizing, which on signoff-5's layout reads -0.073 ns on 2 endpoints at sign-off (run eco-7) and
+-0.003 ns routed with a 0.15 ns margin (run eco-9), but is not in the release's flow.
 
 RTL freeze stands at 1e5a7c0. Placement of the frozen RTL reads about -2 ns of setup at ss with
 ideal clocks (runs place-5 and place-7), all of it logic depth in the Newton back end, and the repair
@@ -23,19 +54,6 @@ detours and shorts. A new cycle schedule has been drawn and reviewed (review fin
 kept in the history with run place-5), and its first subset built (run place-6), but that subset read
 -2.548 ns at placement and its mutant score fell to 24 of 30, so it is not on the main line.
 
-Since signoff-5 the default flow ends with three stages on the routed database, each in a session
-of its own: an ECO (hold repair, and setup repair by sizing where `ECO_STEPS` names it), a rerouting
-stage that gives each net left with router violations new guides that keep out of the SRAMs, and
-up to three rounds of antenna diodes on the routed wires. On signoff-5's layout the ECO with setup
-repair, the rerouting and two antenna rounds pass routing, antenna, drc and lvs at sign-off and
-bring setup from -0.696 ns on 88 endpoints to -0.073 ns on 2 (run eco-7); no whole run has used
-these stages yet.
-
-**Release 1.0 is not made.** The whole run of the release candidate (run signoff-6, the tree of
-3363d22) had not reached the GDS when this work landed. Its synthesis gave a netlist that differs
-from signoff-5's in 22 instance names, since Yosys's output is not repeatable from run to run, and
-that placement routed far worse (351 router violations after detailed routing, against 19).
-
 ## Targets against measured results
 
 Figures name the run or commit that produced them. "Open" means the target is not yet met or not
@@ -43,50 +61,47 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
 
 | target (the specification's limit) | measured | source | status |
 |---|---|---|---|
-| core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | routed, sign-off reads -0.696 ns (TNS -27.82 ns, 88 of 8,090 endpoints); signoff-3 read -1.108 ns; on the same layout the ECO's setup repair by sizing reads -0.073 ns on 2 endpoints at sign-off (trial) | run signoff-5 (b2dcd61); trial eco-7 (60b179e) | open |
-| hold at ss and ff, 50 ps uncertainty | met in every mode and corner at sign-off | run signoff-5 (b2dcd61) | met |
-| APB 40 MHz asynchronous, scan shift 20 MHz | constrained in the func, shift and capture SDCs; functional mode holds scan_enable low, shift mode times it live; sign-off passes sdc 30/30, constrained 26/26, exceptions 3/3 and crossings | run signoff-5 (b2dcd61), constraints of 5b2a887 | met |
-| full scan, nine chains, none on two clocks or ending on a synchroniser | 8 clk chains of 468 or 469 flops and a pclk chain of 88; shift simulation passes on the routed netlist (3,833 flops) | run signoff-5 (b2dcd61), `make check-scan` | met |
-| clock gating | 2 root gates and the leaf gates from synthesis; the gated branches stay quiet outside steps and table accesses (`make check-gating`) | run signoff-5 (b2dcd61), `make check-gating`; CI | met |
-| Newton iteration within 20 cycles | 20 (24 and 22 with six and seven lanes, within their scaled bounds) | bench of run signoff-5 (b2dcd61); six and seven lanes at 1e5a7c0 (`make bench-lanes`) | met |
-| step within 80 cycles | 73 (three iterations; 87 and 80 with six and seven lanes) | bench of run signoff-5 (b2dcd61); six and seven lanes at 1e5a7c0 (`make bench-lanes`) | met |
-| outputs bit-exact to the reference model | 400-step workload, 20 vector cases and 5 solver cases bit-exact | bench of run signoff-5 (b2dcd61), 13 of 13 items | met |
-| coverage 90% of lines and branches | 99.82% of lines, 99.13% of branches | run signoff-5 (b2dcd61), sign-off coverage; CI | met |
-| idle power at most 15% of full load | 18.7% on the routed netlist and SPEF at ss (2.927 mW halted against 15.665 mW in the sustained workload, standard cells only, activity from the bench's halted and workload runs); fences for the stream-input registers beside their pins read 14.2% at the first global route of run route-22, not in the flow | run signoff-5 (b2dcd61), `make check-power`; route-22 at 8492d7f | open |
-| core-domain skew within 0.6 ns, SRAM clk0 pins included | routed, the own check reads 1.269 ns at ss and 0.514 ns at ff with the SPEF; sign-off reads port register skew of 0.712 ns on 25 of 188 port registers and clock-pin slew of 242 ps at tt on 127 pins | run signoff-5 (b2dcd61) | open |
-| aspect ratio 1.0 to 1.3 at 46% utilization; outline at most 3,100,000 um2 | core 1,643.12 x 1,816.96 um, aspect 1.106, die 1,663.36 x 1,838.72 um (3,058,453 um2); utilization 43.8% at placement (route-3) | run signoff-5 (b2dcd61, sign-off goals 3 of 3) | met |
-| pin sides (streams west, results east, APB and trigger south, test north) | 266 signal pins on their planned edges | run signoff-5 (b2dcd61, floorplan check) | met |
-| signals on met1 to met4, grid on met4 and met5 | detailed routing left 19 violations on one net (net4565, across SRAM u_bank_0.u_half_1), so routing, drc (2) and lvs fail; 55 nets over the antenna ratio; the rerouting and antenna stages now in the flow clear all four on that layout (routing, antenna, drc and lvs pass at sign-off in trial eco-7) | run signoff-5 (b2dcd61); trials reroute-1, antenna-2 and eco-7 (2da037a, 60b179e) | open (routing, drc, lvs, antennas) until a whole run passes them |
-| static IR drop 3% per rail at 8 mW per macro | 0.122% (1.95 mV) | run signoff-5 (b2dcd61) | met |
-| store of 2,048 words, no 512x32 macro | 8 x 256x32, 2,048 words | run signoff-5 (b2dcd61), `make check-store` | met |
-| planned size about 94,000 cells (sign-off allows 188,000) | 94,105 cells after synthesis with LANES = 8, 90,697 counted by sign-off | run signoff-5 (b2dcd61) | met |
+| core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | routed, sign-off reads -0.942 ns (TNS -53.19 ns, 171 of 8,089 endpoints); signoff-5 read -0.696 ns; on signoff-5's layout the ECO's setup repair by sizing reads -0.073 ns on 2 endpoints at sign-off (trial) | run signoff-6 (3363d22); trial eco-7 (60b179e) | open |
+| hold at ss and ff, 50 ps uncertainty | met in every mode and corner at sign-off (worst +0.112 ns) | run signoff-6 (3363d22) | met |
+| APB 40 MHz asynchronous, scan shift 20 MHz | constrained in the func, shift and capture SDCs; functional mode holds scan_enable low, shift mode times it live; sign-off passes sdc 30/30, constrained 26/26, exceptions 3/3 and crossings | run signoff-6 (3363d22), constraints of 5b2a887 | met |
+| full scan, nine chains, none on two clocks or ending on a synchroniser | 8 clk chains of 468 or 469 flops and a pclk chain of 88; shift simulation passes on the routed netlist (3,833 flops) | run signoff-6 (3363d22), `make check-scan` | met |
+| clock gating | 2 root gates and the leaf gates from synthesis; the gated branches stay quiet outside steps and table accesses (`make check-gating`) | run signoff-6 (3363d22), `make check-gating`; CI | met |
+| Newton iteration within 20 cycles | 20 (24 and 22 with six and seven lanes, within their scaled bounds) | bench of run signoff-6 (3363d22); six and seven lanes at 1e5a7c0 (`make bench-lanes`) | met |
+| step within 80 cycles | 73 (three iterations; 87 and 80 with six and seven lanes) | bench of run signoff-6 (3363d22); six and seven lanes at 1e5a7c0 (`make bench-lanes`) | met |
+| outputs bit-exact to the reference model | 400-step workload, 20 vector cases and 5 solver cases bit-exact | bench of run signoff-6 (3363d22), 13 of 13 items | met |
+| coverage 90% of lines and branches | 99.82% of lines, 99.13% of branches | run signoff-6 (3363d22), sign-off coverage; CI | met |
+| idle power at most 15% of full load | 19.1% on the routed netlist and SPEF at ss (3.108 mW halted against 16.262 mW in the sustained workload, standard cells only, activity from the bench's halted and workload runs); fences for the stream-input registers beside their pins read 14.2% at the first global route of run route-22, not in the flow | run signoff-6 (3363d22), `make check-power`; route-22 at 8492d7f | open |
+| core-domain skew within 0.6 ns, SRAM clk0 pins included | routed, the own check reads 1.362 ns at ss and 0.505 ns at ff with the SPEF; sign-off reads port register skew of 0.591 ns on 18 of 187 port registers and clock-pin slew of 336 ps at tt on 101 pins | run signoff-6 (3363d22) | open |
+| aspect ratio 1.0 to 1.3 at 46% utilization; outline at most 3,100,000 um2 | core 1,643.12 x 1,816.96 um, aspect 1.106, die 1,663.36 x 1,838.72 um (3,058,453 um2); utilization 43.8% at placement (route-3) | run signoff-6 (3363d22, sign-off goals 3 of 3) | met |
+| pin sides (streams west, results east, APB and trigger south, test north) | 266 signal pins on their planned edges | run signoff-6 (3363d22, floorplan check) | met |
+| signals on met1 to met4, grid on met4 and met5 | routing, antennas, DRC and LVS pass at sign-off; the rerouting stage took 394 router violations on 12 nets to none and two antenna rounds 44 antenna nets to none (signoff-5 had failed all four) | run signoff-6 (3363d22) | met |
+| static IR drop 3% per rail at 8 mW per macro | 0.121% (1.94 mV) | run signoff-6 (3363d22) | met |
+| store of 2,048 words, no 512x32 macro | 8 x 256x32, 2,048 words | run signoff-6 (3363d22), `make check-store` | met |
+| planned size about 94,000 cells (sign-off allows 188,000) | 94,105 cells after synthesis with LANES = 8, 90,697 counted by sign-off | run signoff-6 (3363d22) | met |
 
 ## What is closed and what is open
 
 Closed: the RTL, testbench, constraints and the own flow from synthesis to GDS; the bench, coverage,
-mutants, equivalence, gate-level simulation, crossings, placement, macros, grid, IR drop and power
-checks; hold; the port buffers; the outline; the hand-off views (`make handoff`, see the integration
-notes).
+mutants, equivalence, gate-level simulation, crossings, placement, macros, grid, routing, antennas,
+DRC, LVS, IR drop and power checks; hold; the port buffers; the outline; the hand-off views (`make
+handoff`, see the integration notes).
 
 Open, each with its figure in `signoff/pending` and its runs in `runs/`:
 
-- Setup: logic depth in the Newton back end and the basis (runs place-5 to place-7, signoff-5).
-- Routing, drc, lvs and antennas: one net shorted across an SRAM in every whole run (signoff-3, -4
-  and -5) and 55 antenna nets in signoff-5; the rerouting and antenna stages added since clear them
-  on signoff-5's layout (runs reroute-1, antenna-2 and eco-7), but no whole run has used them yet.
-- Slew and SRAM dout load (review finding R10): runs signoff-5 and route-22; the ECO's slew repair halves the slew misses but slows two read-data nets by up to 2.4 ns once routed (runs eco-5 and eco-8), so it is not in the default flow.
+- Setup: logic depth in the Newton back end, the basis and the lane sums (runs place-5 to place-7,
+  signoff-5, signoff-6). The ECO's setup repair by sizing closes most of it on signoff-5's layout
+  (runs eco-7 and eco-9) and is the next step; rebuffering in the ECO stops on RSZ-0074 (run eco-6).
+- Slew and SRAM dout load (review finding R10): runs signoff-6 and route-22. The ECO's slew repair
+  halves the slew misses but slows two read-data nets by up to 2.4 ns once routed (runs eco-5 and
+  eco-8), so it is not in the default flow.
 - Clock skew, port register skew and clock-pin slew: a tree laid out from the floorplan (run cts-3)
   meets every figure at the tree stage but overflows at the first global route; with fewer leaf-gate
   copies (run cts-4) the overflow is gone but setup, skew at ss and clock-pin slew are worse than
   the default tree's, so neither is in the default flow.
 - Idle power and detours: the channel, margin and fence placement of run route-22 meets idle power
   and cuts the detour-prone nets, but costs setup from the tree stage on (runs route-22 and route-23).
-- The ECO on the routed database: setup repair by sizing closes most of the setup miss on
-  signoff-5's layout (run eco-7); rebuffering in the ECO stops on RSZ-0074 (run eco-6).
-- Repeatability: Yosys's netlist changes from run to run in about 22 instance names, and the layout
-  with it; the whole run of the release candidate, whose netlist differed from signoff-5's only in
-  such names, placed and routed far worse (run signoff-6).
-- Release 1.0: not made (see above).
+- Repeatability: Yosys's netlist changes from run to run in about 22 instance names, and the
+  placement with it, so a clean `make` does not reproduce a run's layout exactly (run signoff-6).
 
 ## Layout of the repository
 
@@ -121,7 +136,7 @@ under `build/kit/`.
 | `make signoff PLACE_SOURCE=store_buffers` (or `stream_registers`) | the flow with a buffer at the strip end of each SRAM channel for the write data (and, with `stream_registers`, the stream-input registers beside their pins) ahead of placement; measured in runs route-19 and route-21, not in the default flow |
 | `make antenna ECO_STEPS="setup hold"` | the ECO with setup repair by sizing as well as hold, then the rerouting and antenna stages (run eco-7); `slew` and `clock` name the other repairs (runs eco-5 and eco-8 for slew) |
 | `make routed-timing ROUTED_DB=... ROUTED_TIMING_OUT=...` | setup, hold and slew of an already routed database on the ECO's extraction, for trials that stop short of the final stage |
-| `make signoff` | everything through the GDS, then the whole `signoff run signoff/mme_engine.toml --record` and `make -k checks` (outside CI; 3 h 4 min at 8 threads for run signoff-5, 2 h 12 min of it to the GDS, before the hold ECO, the rerouting and the antenna rounds joined the flow) |
+| `make signoff` | everything through the GDS, then the whole `signoff run signoff/mme_engine.toml --record` and `make -k checks` (outside CI; run signoff-6 reached the GDS after 3 h 23 min at 8 threads and the verdict half an hour later) |
 | `make handoff [HANDOFF_RUN=NAME]` | the views for chip integration from the final database (GDS, abstract LEF, pin table, netlist with supply pins, a Liberty model at ss, tt and ff, SPEF at max, nom and min, each mode's SDC), checked against each other and the database at every corner, with a manifest naming the run and the commit; see the integration notes |
 | `make checks` | the own checks on the final netlist and database (skew at ss and ff, port register skew and clock-pin slew, store words, four-state reset, clock gating, scan shift, idle power, floorplan, detours) |
 | `make power-sources` | after `make check-power`, the power of the repair's buffers grouped by the port or register that feeds them |
