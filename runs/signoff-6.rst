@@ -5,7 +5,8 @@ Source: a clean clone of the tree of 3363d22 (cloned as b0676a5, the same tree b
 message was reworded), ``make signoff`` at the Makefile's 8 threads, with nothing copied in. The
 clone sits beside the lock, so the run compared it. Begun at 15:04, GDS at 18:27, sign-off verdict
 at 18:59 (UTC, 2026-12-25); ``make handoff HANDOFF_RUN="signoff-6 (3363d22)"`` built the views from
-its build, and every view check passed at every corner.
+its build, and every view check passed at every corner. The views' manifest, with each file's size
+and SHA-256 as flow/handoff_manifest.py wrote it, is kept beside this record.
 
 .. image:: signoff-6.png
 
