@@ -5,7 +5,11 @@ Source: eco-3's routed database (signoff-5's layout, clean checkout of b2dcd61, 
 16 router violations on net4565) and the antenna stage of 2da037a (flow/antenna.tcl) reading it
 directly, ``make antenna`` at 3 threads: 27 min 54 s.
 
-No layout picture: the round was undone, so the stage's database is eco-3's (picture in eco-3).
+.. image:: reroute-1_before.png
+
+The round was undone, so the stage's database is eco-3's. The picture shows that layout's west
+column on met1 to met4 with only net4565 drawn, the net whose shorts made the stage undo the round
+(the same picture as the left one of reroute-1).
 
 .. code-block:: text
 

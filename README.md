@@ -72,7 +72,7 @@ yet measured; every open sign-off item is listed in `signoff/pending`.
 | coverage 90% of lines and branches | 99.82% of lines, 99.13% of branches | run signoff-6 (3363d22), sign-off coverage; CI | met |
 | idle power at most 15% of full load | 19.1% on the routed netlist and SPEF at ss (3.108 mW halted against 16.262 mW in the sustained workload, standard cells only, activity from the bench's halted and workload runs); fences for the stream-input registers beside their pins read 14.2% at the first global route of run route-22, not in the flow | run signoff-6 (3363d22), `make check-power`; route-22 at 8492d7f | open |
 | core-domain skew within 0.6 ns, SRAM clk0 pins included | routed, the own check reads 1.362 ns at ss and 0.505 ns at ff with the SPEF; sign-off reads port register skew of 0.591 ns on 18 of 187 port registers and clock-pin slew of 336 ps at tt on 101 pins | run signoff-6 (3363d22) | open |
-| aspect ratio 1.0 to 1.3 at 46% utilization; outline at most 3,100,000 um2 | core 1,643.12 x 1,816.96 um, aspect 1.106, die 1,663.36 x 1,838.72 um (3,058,453 um2); utilization 43.8% at placement (route-3) | run signoff-6 (3363d22, sign-off goals 3 of 3) | met |
+| aspect ratio 1.0 to 1.3 at 46% utilization; outline at most 3,100,000 um2 | core 1,643.12 x 1,816.96 um, aspect 1.106, die 1,663.36 x 1,838.72 um (3,058,453 um2); utilization 43.8% at placement (run route-3, flow of 4fea2d4) | run signoff-6 (3363d22, sign-off goals 3 of 3) | met |
 | pin sides (streams west, results east, APB and trigger south, test north) | 266 signal pins on their planned edges | run signoff-6 (3363d22, floorplan check) | met |
 | signals on met1 to met4, grid on met4 and met5 | routing, antennas, DRC and LVS pass at sign-off; the rerouting stage took 394 router violations on 12 nets to none and two antenna rounds 44 antenna nets to none (signoff-5 had failed all four) | run signoff-6 (3363d22) | met |
 | static IR drop 3% per rail at 8 mW per macro | 0.121% (1.94 mV) | run signoff-6 (3363d22) | met |
