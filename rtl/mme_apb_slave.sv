@@ -1,7 +1,8 @@
 // APB3 slave front of the bus bridge, with registered pready, pslverr and prdata.
 // A transfer is passed to the bridge as soon as the bridge is idle, normally from its setup phase. The access
 // phase is held with wait states until the bridge returns a response, which is presented for one cycle. While
-// the core domain is in reset a transfer ends at once with an error.
+// the APB side's copy of the core reset shows the core in reset, a transfer ends at once with an error. For the
+// two edges after the APB reset releases, before that copy holds a real sample, a transfer waits.
 module mme_apb_slave (
   input  logic        pclk,
   input  logic        rst_apb_n,
@@ -28,7 +29,8 @@ module mme_apb_slave (
   input  logic        apb_done,
   input  logic        apb_error,
   input  logic [31:0] apb_read_data,
-  input  logic        core_ready
+  input  logic        core_ready,
+  input  logic        core_known
 );
 
   logic transfer;
@@ -38,7 +40,7 @@ module mme_apb_slave (
   // whose setup phase fell inside the APB reset release. penable is not needed, because a registered
   // response seen in the setup phase can only be presented in the access phase that follows.
   assign transfer = psel && !apb_busy && !pready;
-  assign refuse = transfer && !core_ready;
+  assign refuse = transfer && core_known && !core_ready;
   assign apb_start = transfer && core_ready && apb_idle;
   assign apb_write = pwrite;
   assign apb_address = paddr;

@@ -17,6 +17,7 @@ module mme_bus_bridge (
   output logic        apb_error,
   output logic [31:0] apb_read_data,
   output logic        core_ready,
+  output logic        core_known,
 
   // core side
   input  logic        clk,
@@ -51,13 +52,21 @@ module mme_bus_bridge (
     .q(acknowledge_seen)
   );
 
-  // The core copy resets to 1 so that an access right after presetn alone is served. If the core is in reset
-  // as well, the copy falls within two edges and the access ends with an error.
-  mme_sync #(.RESET_VALUE(1'b1)) u_sync_core_ready (
+  // The copy of the core reset starts at "core in reset", and its first real sample arrives two edges after
+  // the APB reset releases. Until then core_known is 0 and the slave neither starts nor refuses an access,
+  // so that no access is sent to a core in reset and none is refused while the core runs.
+  mme_sync u_sync_core_ready (
     .clk(pclk),
     .rst_n(rst_apb_n),
     .d(rst_core_n),
     .q(core_ready)
+  );
+
+  mme_sync u_sync_core_known (
+    .clk(pclk),
+    .rst_n(rst_apb_n),
+    .d(1'b1),
+    .q(core_known)
   );
 
   // request

@@ -69,6 +69,7 @@ module mme_engine
   logic        apb_error;
   logic [31:0] apb_read_data;
   logic        core_ready;
+  logic        core_known;
   logic        bus_request;
   logic        bus_write;
   logic [13:0] bus_address;
@@ -205,7 +206,8 @@ module mme_engine
     .apb_done(apb_done),
     .apb_error(apb_error),
     .apb_read_data(apb_read_data),
-    .core_ready(core_ready)
+    .core_ready(core_ready),
+    .core_known(core_known)
   );
 
   mme_bus_bridge u_bus_bridge (
@@ -221,6 +223,7 @@ module mme_engine
     .apb_error(apb_error),
     .apb_read_data(apb_read_data),
     .core_ready(core_ready),
+    .core_known(core_known),
     .clk(clk),
     .rst_core_n(rst_core_n),
     .bus_request(bus_request),
