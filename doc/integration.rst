@@ -178,6 +178,8 @@ the APB bridge, with a four-phase request and acknowledge through two-flop
 synchronisers each way and held address, data and read data, so the chip
 may run ``pclk`` from any source up to 40 MHz. Both clocks must run while
 either reset is low, because the minimum reset lengths count their cycles.
+``pclk`` may stop while no APB access is in progress and neither reset is
+low.
 
 The core clock is gated inside the block by two root gates near the middle
 of the strip (the datapath and the coefficient store branches) and by the

@@ -421,12 +421,13 @@ and ``FLUX_Q``, which are sign-extended on a read. Every register resets to
      - ``DET_SKIPS``
      - RO/clear
      - [15:0]
-     - iterations whose update was skipped at the floor
+     - iterations whose update was skipped (either condition of the skip
+       rule)
    * - 0x058
      - ``CLAMPS``
      - RO/clear
      - [15:0]
-     - iterations in which either axis was clamped
+     - iterations in which x + delta lay outside the grid on either axis
    * - 0x05C
      - ``NONCONVERGED``
      - RO/clear
@@ -486,7 +487,7 @@ and like a parameter write it is refused while running.
      - longest iteration of the last completed step, 20 with eight lanes
    * - [16]
      - last_converged
-     - the last completed step converged
+     - the last completed step converged (0 if it ended in a skip)
    * - [17]
      - table access pending
      - always 0 when read, because accesses are served one at a time
@@ -496,7 +497,8 @@ step completes.
 
 Values read while a step is in progress are not tied to a step boundary. A
 counter, ``STATUS``, ``FLUX_*`` or ``EST_*`` read during a step may return
-the value before the step, after it, or (for ``EST_D``, ``EST_Q``) the
+the value before the step (in the first step of a run, also the loaded
+initial value), after it, or (for ``EST_D``, ``EST_Q``) the
 estimate of an intermediate iteration. Read them while halted for a
 consistent set.
 
@@ -601,11 +603,20 @@ edge.
        free), and never half-completes.
    * - ``presetn`` during a step or a stream transfer
      - No effect.
+   * - APB access that starts after ``presetn`` rises while ``rst_n`` is
+       still low
+     - Waits with ``pready`` = 0 until the APB side has sampled the core
+       reset, then ends with ``pslverr``, no effect and ``prdata`` = 0.
 
-After ``rst_n`` rises, APB accesses end with ``pslverr`` until the APB side
-has seen the core reset release through its synchroniser. Later accesses,
-and an access that starts in the first ``pclk`` cycle after ``presetn``
-rises, are served normally once both reset synchronisers have released.
+After ``presetn`` rises, an access waits with ``pready`` = 0 until the APB
+reset synchroniser has released and, two ``pclk`` edges later, the APB side
+holds its first sample of the core reset. The access is then served
+normally if that sample shows the core domain out of reset, and ends with
+``pslverr`` otherwise. After ``rst_n`` rises, APB accesses end with
+``pslverr`` until the APB side has seen the core reset release through its
+synchroniser. With ``presetn`` high, an access whose setup phase begins more
+than two ``clk`` cycles and two ``pclk`` cycles after ``rst_n`` rises is
+served normally.
 
 Each reset has a minimum low time, given in the specification (Resets).
 
@@ -623,22 +634,22 @@ Edge  ``step_trigger``  ``result_ready``  ``result_valid``  Event
 E0    1                 0                 0                 step accepted
 E1    0                 0                 0                 first gated edge
 E20   1                 0                 0                 overrun
-E32   0                 0                 1                 result loaded
-E33   1                 0                 1                 next step accepted (E0')
-E35   0                 1                 0                 result transferred
+E33   0                 0                 1                 result loaded
+E34   1                 0                 1                 next step accepted (E0')
+E36   0                 1                 0                 result transferred
 ====  ================  ================  ================  ========================
 
 A result that is not taken in time. The first step's result is still held
 when the second step, which also has one iteration, completes at
-E0' + 32 = E65.
+E0' + 33 = E67.
 
 =========  ================  ================  ===========================================
 Edge       ``result_ready``  ``result_valid``  Event
 =========  ================  ================  ===========================================
-E32        0                 1                 first result loaded
-E33 (E0')  0                 1                 second step accepted
-E65        0                 1                 second result dropped, ``RESULT_DROPS`` = 1
-E66        1                 0                 first result transferred
+E33        0                 1                 first result loaded
+E34 (E0')  0                 1                 second step accepted
+E67        0                 1                 second result dropped, ``RESULT_DROPS`` = 1
+E68        1                 0                 first result transferred
 =========  ================  ================  ===========================================
 
 A voltage word that arrives at the accepting edge while the register is

@@ -398,18 +398,21 @@ is::
 The iteration stops when it has converged, when the update was skipped, or
 after the third iteration. The final estimate includes the correction of the
 last iteration, so a converged iteration still moves the estimate. A skipped
-iteration leaves the estimate as it was. The iteration count k of a step
-counts every iteration started, including one that ended in a skip.
+iteration leaves the estimate as it was. Because det depends only on the
+estimate, a skipped update repeats at every later step until the next run
+start. The table and ``DET_FLOOR`` must keep abs(det) above the skip threshold
+at every estimate in the grid. The iteration count k of a step counts every
+iteration started, including one that ended in a skip.
 
 The counters see these events:
 
-================  =======================================================
+================  ======================================================================
 Counter           Counts
-================  =======================================================
-``DET_SKIPS``     iterations whose update was skipped at the floor
-``CLAMPS``        iterations in which either axis was clamped
+================  ======================================================================
+``DET_SKIPS``     iterations whose update was skipped (either condition of the skip rule)
+``CLAMPS``        iterations in which x + delta lay outside the grid on either axis
 ``NONCONVERGED``  steps whose third iteration ended without convergence
-================  =======================================================
+================  ======================================================================
 
 A step that ends in a skip is not counted as nonconverged.
 
@@ -729,7 +732,12 @@ acknowledge, and the read data is held by the core side until the request
 falls. Those held registers have no reset, so a reset of one side never
 changes a value that the other side is sampling. Only the request, the
 acknowledge and the synchronisers are reset. The APB side also sees the core
-reset through a synchronised copy.
+reset through a synchronised copy. The copy resets to "core in reset", and
+the APB side neither starts nor refuses an access until the copy holds its
+first sample, two ``pclk`` edges after the APB reset synchroniser releases.
+A request that the APB side ends without an acknowledge, because the copy
+shows the core in reset, falls while the core reset still holds the core
+side's request synchroniser, so the core never performs it.
 
 
 Resets
@@ -762,8 +770,9 @@ Neither reset clears the coefficient tables.
        completes or does not (the order is free) but never half-completes
    * - both together
      - both of the above
-     - no port takes a transfer until both synchronisers have released;
-       the first access after that is served normally
+     - each port takes transfers once its own domain's synchroniser has
+       released. APB accesses end with ``pslverr`` until the APB side has
+       seen the core reset release, as for ``rst_n`` alone
 
 No port accepts a transfer while the logic behind it is in reset. From
 ``rst_n`` falling until the core reset synchroniser releases,
@@ -771,8 +780,9 @@ No port accepts a transfer while the logic behind it is in reset. From
 ``step_trigger`` is ignored. While ``presetn`` is low and until the APB
 reset synchroniser releases, ``pready`` is 0 and no access completes. An
 access that starts in the first ``pclk`` cycle after ``presetn`` rises waits
-with ``pready`` = 0 until the synchroniser has released, and is then served
-normally.
+with ``pready`` = 0 until the synchroniser has released and the APB side has
+sampled the core reset. It is then served normally, or ends with ``pslverr``
+if the core domain is still in reset.
 
 Each reset must be held low for a minimum time, long enough for both clocks
 to clear the bridge handshake.
