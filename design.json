@@ -38,7 +38,7 @@
     "inc": [],
     "data": ["tests/cases", "tb/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=halted", "+test=table", "+test=apb_errors", "+test=streams", "+test=newton", "+test=resets", "+test=initial_state", "+test=registers"]
+    "plusargs": ["+test=workload", "+test=halted", "+test=table", "+test=apb_errors", "+test=streams", "+test=newton", "+test=resets", "+test=initial_state", "+test=registers", "+test=staggered_release"]
   },
   "spec": "doc/specification.rst",
   "model": "model/mme_model.py",

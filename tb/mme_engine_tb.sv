@@ -32,6 +32,7 @@ module mme_engine_tb;
   localparam logic [13:0] STATUS = 14'h004;
   localparam logic [13:0] VOLT_GAIN = 14'h008;
   localparam logic [13:0] ID_MIN = 14'h010;
+  localparam logic [13:0] TOLERANCE = 14'h020;
   localparam logic [13:0] INIT_EST_Q = 14'h034;
   localparam logic [13:0] STEP_COUNT = 14'h040;
   localparam logic [13:0] VOLTAGE_UNDERRUNS = 14'h044;
@@ -128,6 +129,7 @@ module mme_engine_tb;
       "resets": begin pclk_offset = 5.4; watchdog_ns = 6.0e6; end
       "initial_state": begin pclk_offset = 6.2; watchdog_ns = 2.0e6; end
       "registers": begin pclk_offset = 8.3; watchdog_ns = 3.0e6; end
+      "staggered_release": begin pclk_offset = 3.7; watchdog_ns = 1.0e6; end
       default: begin pclk_offset = 3.3; watchdog_ns = 1.0e5; end
     endcase
     forever #(clk_period / 2.0) clk = ~clk;
@@ -2336,6 +2338,148 @@ module mme_engine_tb;
     bus_check(TABLE_BASE + 14'h44, 7);
   endtask
 
+  // Both resets fall together. presetn rises after exactly its minimum low
+  // time (specification, Resets: 4 pclk and 4 clk cycles, 100 ns at nominal
+  // clocks; anything shorter is outside the specification) and rst_n
+  // `quarters` quarter pclk cycles later. A write to TOLERANCE starts in a
+  // chosen quarter cycle around rst_n's release, with a table read back to
+  // back. The master drives a setup phase 1 ns after a pclk edge, so we place
+  // the reset edges 0.6 ns ahead of the quarter points, and the setup phase
+  // begins `offset` quarters plus 1.6 ns after rst_n rises. No reset edge then
+  // meets an edge of either clock.
+  localparam logic [31:0] RELEASE_WORD = 32'hA5A5_1234;
+  localparam int RELEASE_INDEX = 5;
+
+  int release_cases = 0;
+  int writes_served = 0;
+  int writes_refused = 0;
+  int writes_refused_written = 0;
+  int writes_served_lost = 0;
+  int reads_served = 0;
+  int reads_refused = 0;
+  int reads_wrong = 0;
+  int release_failures = 0;
+  bit release_case_failed = 1'b0;
+
+  // A broken bridge reaches ERROR_LIMIT within a few cases, so we print and
+  // count each failing case and fail the run once at the end, with totals
+  // over the whole sweep.
+  function automatic void release_fault(string message);
+    $display("staggered_release %0.1f ns: FAIL %s", $realtime, message);
+    release_case_failed = 1'b1;
+  endfunction
+
+  task automatic release_case(int quarters, int offset);
+    real quarter;
+    real write_edge;
+    real core_release;
+    real apb_release;
+    real started;
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [31:0] read_value;
+    logic write_error;
+    logic write_done;
+    logic read_error;
+    logic read_done;
+    string label;
+
+    quarter = PCLK_PERIOD / 4.0;
+    written = 32'hC000 | 32'(release_cases);
+    label = $sformatf("rst_n %0.2f pclk after presetn, write setup at %0.2f ns from rst_n", quarters / 4.0, offset * quarter + 1.6);
+    release_case_failed = 1'b0;
+
+    // schedule from a pclk edge
+    @(posedge pclk);
+    write_edge = $realtime + 12.0 * PCLK_PERIOD;
+    core_release = write_edge - 0.6 - offset * quarter;
+    apb_release = core_release - quarters * quarter;
+    started = 0.0;
+
+    // resets, the two accesses, and the setup phase as planned
+    fork
+      begin
+        #(apb_release - reset_ns - $realtime);
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        steps_abort = 1'b1;
+        drop_words();
+        #(reset_ns);
+        presetn = 1'b1;
+        #(core_release - $realtime);
+        rst_n = 1'b1;
+        clear_reg_shadow();
+      end
+      begin
+        #(write_edge - 0.5 - $realtime);
+        apb_access(1'b1, TOLERANCE, written, value, write_error, write_done);
+        apb_access(1'b0, TABLE_BASE + 14'(4 * RELEASE_INDEX), '0, read_value, read_error, read_done);
+      end
+      begin
+        #(write_edge - 0.5 - $realtime);
+        wait (psel === 1'b1);
+        started = $realtime;
+      end
+    join
+    if (started < write_edge + 0.99 || started > write_edge + 1.01)
+      fail(0, $sformatf("bench fault, %s: setup phase at %0.2f ns, planned %0.2f ns", label, started, write_edge + 1.0));
+
+    // write outcome, read once both sides are out of reset
+    wait (core_phase == CORE_ON);
+    pclocks(4);
+    settled_read(TOLERANCE, value, 7);
+    reg_shadow[int'(TOLERANCE >> 2)] = value & 32'h0000_FFFF;
+    if (!write_done) begin
+      release_fault($sformatf("%s: write did not complete", label));
+    end else if (value !== 32'h0 && value !== written) begin
+      release_fault($sformatf("%s: TOLERANCE 0x%08h, expected 0x%08h or 0", label, value, written));
+    end else if (write_error) begin
+      if (value === written) begin
+        writes_refused_written++;
+        release_fault($sformatf("%s: write ended with pslverr but took effect", label));
+      end else writes_refused++;
+    end else begin
+      if (value === written) writes_served++;
+      else begin
+        writes_served_lost++;
+        release_fault($sformatf("%s: write ended without pslverr but had no effect", label));
+      end
+    end
+
+    // read outcome
+    if (!read_done) begin
+      release_fault($sformatf("%s: read did not complete", label));
+    end else if (read_error) begin
+      reads_refused++;
+      if (read_value !== 32'h0) release_fault($sformatf("%s: read ended with pslverr and prdata 0x%08h", label, read_value));
+    end else if (read_value === RELEASE_WORD) begin
+      reads_served++;
+    end else begin
+      reads_wrong++;
+      release_fault($sformatf("%s: read of table word %0d returned 0x%08h, expected 0x%08h", label, RELEASE_INDEX, read_value, RELEASE_WORD));
+    end
+    release_cases++;
+    if (release_case_failed) release_failures++;
+  endtask
+
+  task automatic test_staggered_release();
+    finding_covered[7] = 1'b1;
+
+    // a known table word, which both resets keep
+    bus_write(TABLE_BASE + 14'(4 * RELEASE_INDEX), RELEASE_WORD, 7);
+    bus_check(TABLE_BASE + 14'(4 * RELEASE_INDEX), 7);
+
+    // rst_n 1 to 6 pclk cycles after presetn, the write from one cycle before to one after
+    for (int quarters = 4; quarters <= 24; quarters++)
+      for (int offset = -4; offset < 4; offset++) release_case(quarters, offset);
+
+    bus_check(TABLE_BASE + 14'(4 * RELEASE_INDEX), 7);
+    $display("staggered_release: %0d cases; writes %0d served, %0d refused, %0d refused but written, %0d served but lost; reads %0d served, %0d refused, %0d wrong",
+             release_cases, writes_served, writes_refused, writes_refused_written, writes_served_lost, reads_served, reads_refused, reads_wrong);
+    if (release_cases == 0) fail(7, "no staggered release case ran");
+    if (release_failures != 0) fail(7, $sformatf("%0d of %0d staggered release cases failed", release_failures, release_cases));
+  endtask
+
   // Each run has its own process, which keeps every coroutine small.
   bit run_go = 1'b0;
   bit run_finished = 1'b0;
@@ -2412,6 +2556,14 @@ module mme_engine_tb;
     end
   end
 
+  initial begin : run_staggered_release
+    wait (run_go);
+    if (test_name == "staggered_release") begin
+      test_staggered_release();
+      run_finished = 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // main
 
@@ -2422,7 +2574,8 @@ module mme_engine_tb;
     $display("run %s, clk %0.3f ns, pclk %0.1f ns at +%0.1f ns, resets %0.1f ns", test_name, clk_period, PCLK_PERIOD, pclk_offset, reset_ns);
     power_on_reset();
     case (test_name)
-      "workload", "halted", "table", "apb_errors", "streams", "newton", "resets", "initial_state", "registers": run_go = 1'b1;
+      "workload", "halted", "table", "apb_errors", "streams", "newton", "resets", "initial_state", "registers",
+        "staggered_release": run_go = 1'b1;
       default: fail(0, $sformatf("unknown run %s", test_name));
     endcase
     wait (run_finished || !run_go);

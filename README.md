@@ -212,7 +212,7 @@ Open, each with its figure in `signoff/pending` and its runs in `runs/`:
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `mme_engine.sv` is the top |
-| `tb/` | self-checking top-level testbench (nine runs) and the generator of its solver cases |
+| `tb/` | self-checking top-level testbench (ten runs) and the generator of its solver cases |
 | `model/` | bit-exact Python reference model, synthetic machine, vector and ROM generators |
 | `tests/cases/` | vectors written by `model/gen_vectors.py` |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
@@ -244,7 +244,7 @@ under `build/kit/`.
 | `make handoff [HANDOFF_RUN=NAME]` | the views for chip integration from the final database (GDS, abstract LEF, pin table, netlist with supply pins, a Liberty model at ss, tt and ff, SPEF at max, nom and min, each mode's SDC), checked against each other and the database at every corner, with a manifest naming the run and the commit; see the integration notes |
 | `make checks` | the own checks on the final netlist and database (skew at ss and ff, port register skew and clock-pin slew, store words, four-state reset, clock gating, scan shift, idle power, floorplan, detours) |
 | `make power-sources` | after `make check-power`, the power of the repair's buffers grouped by the port or register that feeds them |
-| `make bench-lanes [BENCH_LANES="6 7 8"]` | the bench's nine runs at other lane counts, with `LANES` changed in a copy of the package |
+| `make bench-lanes [BENCH_LANES="6 7 8"]` | the bench's ten runs at other lane counts, with `LANES` changed in a copy of the package |
 | `make synth-lanes SYNTH_LANES=6 BUILD=build/lanes6` | trial synthesis at another lane count in a folder of its own |
 | `make check-same-synth REFERENCE_SYNTH=NETLIST` | the synthesized netlist against another one, equal up to instance names |
 | `python3 model/gen_vectors.py`, `python3 tb/gen_solver_cases.py` | regenerate `tests/cases/` and `tb/cases/` |
