@@ -605,18 +605,17 @@ edge.
      - No effect.
    * - APB access that starts after ``presetn`` rises while ``rst_n`` is
        still low
-     - Waits with ``pready`` = 0 until the APB side has sampled the core
-       reset, then ends with ``pslverr``, no effect and ``prdata`` = 0.
+     - Waits with ``pready`` = 0 until the APB side holds its first sample
+       of the core reset. Served normally if that sample shows the core
+       domain out of reset, else ends with ``pslverr``, no effect and
+       ``prdata`` = 0.
 
-After ``presetn`` rises, an access waits with ``pready`` = 0 until the APB
-reset synchroniser has released and, two ``pclk`` edges later, the APB side
-holds its first sample of the core reset. The access is then served
-normally if that sample shows the core domain out of reset, and ends with
-``pslverr`` otherwise. After ``rst_n`` rises, APB accesses end with
-``pslverr`` until the APB side has seen the core reset release through its
-synchroniser. With ``presetn`` high, an access whose setup phase begins more
-than two ``clk`` cycles and two ``pclk`` cycles after ``rst_n`` rises is
-served normally.
+After ``presetn`` rises, the APB side holds its first sample of the core
+reset two ``pclk`` edges after the APB reset synchroniser has released.
+After ``rst_n`` rises, APB accesses end with ``pslverr`` until the APB side
+has seen the core reset release through its synchroniser. With ``presetn``
+high, an access whose setup phase begins more than two ``clk`` cycles and
+two ``pclk`` cycles after ``rst_n`` rises is served normally.
 
 Each reset has a minimum low time, given in the specification (Resets).
 
