@@ -149,8 +149,9 @@ run".
        dout0[25]), signoff-7's (up to 74.15 fF at ss on u_bank_2.u_half_0
        dout0[25]), cts-7's (up to 73.9 fF at ss on u_bank_1.u_half_0
        dout0[26]), cts-8's (up to 70.9 fF at ss on u_bank_1.u_half_0
-       dout0[26]) and signoff-9's (up to 73.51 fF at ss on u_bank_1.u_half_0
-       dout0[26]), so R10 stays open. Run route-22 traced the extra load to
+       dout0[26]), signoff-9's (up to 73.51 fF at ss on u_bank_1.u_half_0
+       dout0[26]) and signoff-10's (up to 88.06 fF at ss on u_bank_0.u_half_0
+       dout0[14]), so R10 stays open. Run route-22 traced the extra load to
        the global route: each dout net has one load within 39 um, but on the
        lower macro of each bank 13 nets' guides run along the macro edge to
        the end of the column and back, and the routed wires follow them.

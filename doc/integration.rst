@@ -122,13 +122,13 @@ edges, which the LEF gives as 1.6 x 1.6 um supply pins.
      - y = 24.48 um, then every 27.2 um to 1,819.68 um
 
 Both ends of every stripe must be tied to the chip grid, since the block's
-static drop was analysed with every stripe end as a feed point. With 8 mW per
-macro at full load the drop on ``VDD`` is 0.121% (1.94 mV) of the 1.60 V ss
-supply, against the specification's 3% per rail (run signoff-6, commit
-3363d22). That figure rests on the 8 mW per macro, which is an assumed load
-and not an extracted one, so it is an estimate. Sign-off's workload run on
-signoff-6 reads 78.6 mW for the block, of which 68.8 mW is in the macros
-(also an estimate, for the same reason). The
+static drop was analysed with every supply pin as a feed point. With 8 mW per
+macro at full load the drop is 0.108% (1.73 mV) on ``VDD`` and 0.101%
+(1.61 mV) on ``VSS`` of the 1.60 V ss supply, against the specification's 3%
+per rail (run signoff-10, commit 868fe50). That figure rests on the 8 mW per
+macro, which is an assumed load and not an extracted one, so it is an
+estimate. Sign-off's workload run on signoff-10 reads 79.2 mW for the block
+(an estimate for the same reason). The
 drop is measured from the block's own feed points, so the chip's drop up to
 those points comes on top, and the chip's limit has to be shared between the
 chip grid and the block.

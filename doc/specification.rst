@@ -1021,7 +1021,8 @@ runs named are in ``runs/``.
        buffers with 0.77 to 1.37 ns of hold slack left through them: 48
        such buffers made faster took the extracted setup from -1.270 to
        -1.006 ns and sign-off's from -1.266 to -1.004 ns (eco-13); on
-       signoff-9's routing the failing paths carried none
+       signoff-9's routing the failing paths carried none, and on
+       signoff-10's one
    * - rerouting
      - each net with a router violation moved to a new net and routed
        again, globally with no capacity inside the SRAM macros and then in

@@ -709,3 +709,24 @@ global routing, and the DRC count that of detailed routing.
      - 185 after detailed routing, 190 after the ECO, 0 after the rerouting
      - not counted
      - signoff-9.rst
+   * - signoff-10
+     - clean clone of 868fe50, ``make signoff``, 8 threads
+     - sign-off and the own checks
+     - -1.159 (sign-off)
+     - -50.69 (sign-off)
+     - met (sign-off, +0.420 / +0.097)
+     - 109 / 538 / 2,269
+     - 764 after detailed routing, 547 after the ECO, 0 after the rerouting
+     - 90,703 (sign-off)
+     - signoff-10.rst
+   * - rep-3
+     - clean clone of 3686817 (signoff-10's RTL and flow), ``make signoff``, 8 threads, beside
+       signoff-10
+     - sign-off (with 3686817's configuration) and the own checks
+     - the same final database as signoff-10
+     - the same
+     - the same
+     - the same
+     - the same
+     - the same
+     - signoff-10.rst

@@ -21,21 +21,30 @@ Every open item is a row of `signoff/pending` with its figure and cause, and the
 
 ## After release 1.0
 
-The latest whole run is signoff-9 (clean clone of 5ce47ed, `make signoff` at 8 threads, 3 h 53 min
-to the GDS). Its verdict reads "SIGNOFF OPEN mme_engine (not signed off): 26 passed; open: slack, clocks, electrical". The flow now repeats: from one commit, `make` wrote
-the same synthesis, placement, tree-stage, global-route and detailed-routing files byte for byte in
-clean clones run under different load (run rep-2). Figures against the earlier runs:
+The latest whole run is signoff-10 (clean clone of 868fe50, `make signoff` at 8 threads, about
+4 h 35 min to the GDS), made after the repair of the APB bridge (45ac0bf). Its verdict reads
+"SIGNOFF FAIL mme_engine (not signed off): 25 passed; failed: antenna; open: slack, clocks,
+electrical". The antenna item (2 nets) was not on that run's pending list and is listed now, with
+the layout unchanged. The flow repeats through the final database: run rep-3, a clean clone of
+3686817 run beside it, wrote the same synthesis, placement, tree-stage, routing, ECO, rerouting and
+final files byte for byte. Figures against the earlier runs:
 
-| item | signoff-9 (5ce47ed) | eco-13 (cts-8's routing, 5ce47ed's ECO) | cts-8 (f0a6d46) | signoff-6 (release 1.0) |
+| item | signoff-10 (868fe50) | signoff-9 (5ce47ed) | cts-8 (f0a6d46) | signoff-6 (release 1.0) |
 |---|---|---|---|---|
-| setup at ss | -1.423 ns on 107 of 8,089 endpoints, TNS -36.38 ns | -1.004 ns on 87, TNS -19.57 ns | -1.266 ns on 155, TNS -42.87 ns | -0.942 ns on 171, TNS -53.19 ns |
-| hold | met, worst +0.125 ns at ff | met, +0.094 ns at ff | met, +0.094 ns at ff | met, +0.112 ns |
-| slew and capacitance at ss | 958 and 8 pins | 757 and 8 pins | 748 and 8 | 574 and 12 |
-| port register skew, clock-pin slew | 0.565 ns on 1 of 188; passes | 0.577 ns on 4 of 188; passes | 0.577 ns on 4 of 188; passes | 0.591 ns on 18; 336 ps on 101 |
-| global route overflows | 101 / 489 / 986 | cts-8's | 101 / 471 / 780 | 684 / 735 / 1,379 |
-| detailed routing violations | 185 | cts-8's (29) | 29 | 351 |
-| core skew at ss / ff (own check) | 1.119 / 0.480 ns | not run | 1.304 / 0.528 ns | 1.362 / 0.505 ns |
-| idle power, detours (own checks) | 19.5%; 166 nets | not run | 19.3%; 185 nets | 19.1%; 142 nets |
+| setup at ss | -1.159 ns on 127 of 8,092 endpoints, TNS -50.69 ns | -1.423 ns on 107 of 8,089, TNS -36.38 ns | -1.266 ns on 155, TNS -42.87 ns | -0.942 ns on 171, TNS -53.19 ns |
+| hold | met, worst +0.097 ns at ff | met, +0.125 ns at ff | met, +0.094 ns at ff | met, +0.112 ns |
+| slew and capacitance at ss | 662 and 14 pins | 958 and 8 pins | 748 and 8 | 574 and 12 |
+| port register skew, clock-pin slew | 0.699 ns on 11 of 188; 177.58 ps at tt on 6 pins | 0.565 ns on 1 of 188; passes | 0.577 ns on 4 of 188; passes | 0.591 ns on 18; 336 ps on 101 |
+| global route overflows | 109 / 538 / 2,269 | 101 / 489 / 986 | 101 / 471 / 780 | 684 / 735 / 1,379 |
+| detailed routing violations | 764 | 185 | 29 | 351 |
+| antenna nets at sign-off | 2 | 0 | 0 | 0 |
+| core skew at ss / ff (own check) | 1.263 / 0.474 ns | 1.119 / 0.480 ns | 1.304 / 0.528 ns | 1.362 / 0.505 ns |
+| idle power, detours (own checks) | 19.6%; 124 nets | 19.5%; 166 nets | 19.3%; 185 nets | 19.1%; 142 nets |
+
+Signoff-10's netlist differs from signoff-9's by the two flip-flops and the reset value of the
+bridge repair, yet its third global route overflowed 2,269 times against 986, and its worst setup
+paths moved from the basis to the Newton unit: the routed result stays sensitive to small changes
+of the netlist.
 
 The ECO's new step (5ce47ed) gives a faster cell to each hold buffer on the worst path to a failing
 setup endpoint where hold keeps its margin: on cts-8's routing it took sign-off's setup from -1.266
@@ -75,7 +84,15 @@ What changed since the release, each measured in `runs/`:
   routes and detailed routing now give the same files in every run of one commit (run rep-2).
 - 5ce47ed: the ECO makes hold buffers on failing setup paths faster where hold keeps its margin:
   on cts-8's routing sign-off went from -1.266 to -1.004 ns (run eco-13); on signoff-9's routing
-  the failing paths carried none.
+  the failing paths carried none, and on signoff-10's one.
+- 45ac0bf: the APB bridge no longer starts or refuses an access on the reset value of its copy of
+  the core reset. Before it, with `presetn` released 1.25 to 3.25 `pclk` cycles before `rst_n`, a
+  write answered with `pslverr` could still take effect and the next read returned its response;
+  the bench's staggered_release run (2115f6e) fails 40 of its 168 cases on the old bridge and none
+  on the new one.
+- 3686817: sign-off's static drop is fed at the grid's block pins, the met5 stripe ends on the die
+  edges, so the feed points follow the outline; the listed points had the east edge of the
+  narrower die.
 
 Found and not yet fixed (runs cts-8 to cts-11 and signoff-9):
 
@@ -103,7 +120,11 @@ Delivered from run signoff-6 (tree of 3363d22, `make signoff` at 8 threads, 3 h 
 and SIGNOFF OPEN half an hour later): the GDS, the abstract LEF, the pin table, the netlist with
 supply pins, Liberty models at ss, tt and ff, SPEF at max, nom and min, and the func, shift and
 capture SDCs, all built by `make handoff HANDOFF_RUN="signoff-6 (3363d22)"` from that run's build,
-whose checks pass at every corner. The integration notes describe the views. Open at release:
+whose checks pass at every corner. The integration notes describe the views. Release 1.0's
+netlist and layout carry the APB bridge fault repaired in 45ac0bf: when `presetn` is released
+before `rst_n`, an access that starts around `rst_n`'s release can end with `pslverr` yet take
+effect, and the next read can return that access's response. Releasing `rst_n` first, or no
+access until both resets have been released for a few `pclk` cycles, avoids it. Open at release:
 
 | item | figure (run signoff-6) |
 |---|---|
@@ -134,51 +155,57 @@ kept in the history with run place-5), and its first subset built (run place-6),
 
 ## Targets against measured results
 
-Figures name the run or commit that produced them: run signoff-9 (5ce47ed) is the latest clean whole
-`make signoff` and runs the head's flow; cts-8 (f0a6d46) and eco-13 are the earlier layout with and without
-the head's ECO (release 1.0's figures are in its section above). "Open"
+Figures name the run or commit that produced them: run signoff-10 (868fe50) is the latest clean whole
+`make signoff` and runs the head's RTL and flow; signoff-9 (5ce47ed), cts-8 (f0a6d46) and eco-13 are
+earlier layouts of the bridge before its repair (release 1.0's figures are in its section above). "Open"
 means the target is not yet met or not yet measured; every open sign-off item is listed in
 `signoff/pending`.
 
 | target (the specification's limit) | measured | source | status |
 |---|---|---|---|
-| core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | routed, sign-off reads -1.423 ns (TNS -36.38 ns, 107 of 8,089 endpoints, worst in the basis); on cts-8's routing the head's ECO reads -1.004 ns (87 endpoints) against -1.266 ns without its new step; release 1.0 read -0.942 ns | run signoff-9 (5ce47ed); runs eco-13 and cts-8 (f0a6d46); runs eco-10 to eco-12 | open |
-| slew 0.75 ns and the Liberty capacitance limits at every corner | 958 pins over the slew limit at ss (worst _i53998_/B 3.785 ns) and 8 over capacitance (SRAM dout up to 73.51 fF against 27.56 fF); cts-8 748 and 8, signoff-8 992 and 15 | run signoff-9 (5ce47ed); runs cts-8 (f0a6d46) and signoff-8 (ada98b9) | open |
-| hold at ss and ff, 50 ps uncertainty | met in every mode and corner at sign-off (worst +0.125 ns at ff; cts-8 +0.094 ns) | run signoff-9 (5ce47ed); run cts-8 (f0a6d46) | met |
-| APB 40 MHz asynchronous, scan shift 20 MHz | constrained in the func, shift and capture SDCs; functional mode holds scan_enable low, shift mode times it live; sign-off passes sdc 30/30, constrained 26/26, exceptions 3/3 and crossings 10/10 | run signoff-9 (5ce47ed), constraints of 5b2a887 | met |
-| full scan, nine chains, none on two clocks or ending on a synchroniser | 8 clk chains of 468 or 469 flops and a pclk chain of 88; shift simulation passes on the routed netlist (3,833 flops) | run signoff-9 (5ce47ed), `make check-scan` | met |
-| clock gating | 2 root gates and the leaf gates from synthesis; the gated branches stay quiet outside steps and table accesses (`make check-gating`) | run signoff-9 (5ce47ed), `make check-gating`; CI | met |
-| Newton iteration within 20 cycles | 20 (24 and 22 with six and seven lanes, within their scaled bounds) | bench of run signoff-9 (5ce47ed); six and seven lanes at 1e5a7c0 (`make bench-lanes`) | met |
-| step within 80 cycles | 73 (three iterations; 87 and 80 with six and seven lanes) | bench of run signoff-9 (5ce47ed); six and seven lanes at 1e5a7c0 (`make bench-lanes`) | met |
-| outputs bit-exact to the reference model | 400-step workload, 20 vector cases and 5 solver cases bit-exact | bench of run signoff-9 (5ce47ed), 13 of 13 items | met |
-| coverage 90% of lines and branches | 99.82% of lines, 99.13% of branches | run signoff-9 (5ce47ed), sign-off coverage; CI | met |
-| idle power at most 15% of full load | 19.5% on the routed netlist and SPEF at ss (3.380 mW halted against 17.342 mW in the sustained workload, standard cells only, activity from the bench's halted and workload runs); cts-8 19.3%; fences for the stream-input registers beside their pins read 14.2% at the first global route of run route-22, not in the flow | run signoff-9 (5ce47ed), `make check-power`; run cts-8 (f0a6d46); route-22 at 8492d7f | open |
-| core-domain skew within 0.6 ns, SRAM clk0 pins included | routed, the own check reads 1.119 ns at ss and 0.480 ns at ff with the SPEF (cts-8: 1.304 and 0.528 ns); sign-off's clock-pin slew passes and port register skew reads 0.565 ns on 1 of 188, and the own clock-port check finds 1 port register 0.633 ns from the mean and 240 clock pins over 0.150 ns of slew at ss, and passes at tt (0.127 ns) and ff | run signoff-9 (5ce47ed); run cts-8 (f0a6d46); runs cts-9 and cts-10 | open |
-| signal nets routed within twice their half-perimeter or 500 um of it (own detour check) | 166 nets over; cts-8 185 | run signoff-9 (5ce47ed), `make check-detour`; run cts-8 (f0a6d46) | open |
-| aspect ratio 1.0 to 1.3 at 46% utilization; outline at most 3,100,000 um2 | core 1,643.12 x 1,816.96 um, aspect 1.106, die 1,663.36 x 1,838.72 um (3,058,453 um2); utilization 43.8% at placement (run route-3, flow of 4fea2d4) | run signoff-9 (5ce47ed) (sign-off goals 3 of 3) | met |
-| pin sides (streams west, results east, APB and trigger south, test north) | 266 signal pins on their planned edges | run signoff-9 (5ce47ed), floorplan check 11 of 11 | met |
-| signals on met1 to met4, grid on met4 and met5 | routing, antennas, DRC and LVS pass at sign-off; the rerouting stage took 190 router violations on 6 nets to none, and three antenna rounds 59 antenna nets to none (cts-8: 32 on 2 and 52) | run signoff-9 (5ce47ed); run cts-8 (f0a6d46) | met |
-| static IR drop 3% per rail at 8 mW per macro | 0.123% (1.96 mV) on VDD, 0.121% on VSS | run signoff-9 (5ce47ed) | met |
-| store of 2,048 words, no 512x32 macro | 8 x 256x32, 2,048 words | run signoff-9 (5ce47ed), `make check-store` | met |
-| planned size about 94,000 cells (sign-off allows 188,000) | 94,105 cells after synthesis with LANES = 8, 90,697 counted by sign-off | run signoff-9 (5ce47ed) | met |
+| core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | routed, sign-off reads -1.159 ns (TNS -50.69 ns, 127 of 8,092 endpoints, worst in the Newton unit); signoff-9 read -1.423 ns, and on cts-8's routing the head's ECO read -1.004 ns; release 1.0 read -0.942 ns | run signoff-10 (868fe50); runs signoff-9 (5ce47ed), eco-13 and cts-8 (f0a6d46); runs eco-10 to eco-12 | open |
+| slew 0.75 ns and the Liberty capacitance limits at every corner | 662 pins over the slew limit at ss (worst u_bank_1.u_half_0 din0[3] 3.877 ns) and 14 over capacitance (SRAM dout up to 88.06 fF against 27.56 fF, and one cell output at 475 fF against 353.4 fF); signoff-9 958 and 8 | run signoff-10 (868fe50); run signoff-9 (5ce47ed) | open |
+| hold at ss and ff, 50 ps uncertainty | met in every mode and corner at sign-off (worst +0.097 ns at ff, +0.216 ns at tt, +0.420 ns at ss) | run signoff-10 (868fe50) | met |
+| APB 40 MHz asynchronous, scan shift 20 MHz | constrained in the func, shift and capture SDCs; functional mode holds scan_enable low, shift mode times it live; sign-off passes sdc 30/30, constrained 26/26, exceptions 3/3 and crossings 10/10 | run signoff-10 (868fe50), constraints of 5b2a887 | met |
+| full scan, nine chains, none on two clocks or ending on a synchroniser | 8 clk chains of 468 or 469 flops and a pclk chain of 90; shift simulation passes on the routed netlist (3,835 flops) | run signoff-10 (868fe50), `make check-scan` | met |
+| clock gating | 2 root gates and the leaf gates from synthesis; the gated branches stay quiet outside steps and table accesses (`make check-gating`) | run signoff-10 (868fe50), `make check-gating`; CI | met |
+| Newton iteration within 20 cycles | 20 (24 and 22 with six and seven lanes, within their scaled bounds) | bench of run signoff-10 (868fe50); six and seven lanes at 1e5a7c0 (`make bench-lanes`) | met |
+| step within 80 cycles | 73 (three iterations; 87 and 80 with six and seven lanes) | bench of run signoff-10 (868fe50); six and seven lanes at 1e5a7c0 (`make bench-lanes`) | met |
+| outputs bit-exact to the reference model | 400-step workload, 20 vector cases and 5 solver cases bit-exact | bench of run signoff-10 (868fe50), 14 of 14 items | met |
+| APB accesses after staggered reset releases (interface specification, Requests that meet) | `presetn` released first, `rst_n` 1 to 6 `pclk` cycles later in quarter steps, a write in each quarter cycle around `rst_n`'s release and a table read back to back: 168 cases, none fails (40 fail on the bridge before 45ac0bf) | bench run staggered_release of run signoff-10 (868fe50) | met |
+| coverage 90% of lines and branches | 99.82% of lines, 99.13% of branches | run signoff-10 (868fe50), sign-off coverage; CI | met |
+| idle power at most 15% of full load | 19.6% on the routed netlist and SPEF at ss (3.379 mW halted against 17.273 mW in the sustained workload, standard cells only, activity from the bench's halted and workload runs); signoff-9 19.5%; fences for the stream-input registers beside their pins read 14.2% at the first global route of run route-22, not in the flow | run signoff-10 (868fe50), `make check-power`; run signoff-9 (5ce47ed); route-22 at 8492d7f | open |
+| core-domain skew within 0.6 ns, SRAM clk0 pins included | routed, the own check reads 1.263 ns at ss and 0.474 ns at ff with the SPEF (signoff-9: 1.119 and 0.480 ns); sign-off's port register skew reads 0.699 ns on 11 of 188 and its clock-pin slew 177.58 ps at tt on 6 pins; the own clock-port check finds 9 clk port registers outside 0.5 ns of the mean (within 0.642 ns) and 238 clock pins over 0.150 ns of slew at ss (0.282 ns), 6 pins over at tt (0.182 ns), and passes at ff | run signoff-10 (868fe50); run signoff-9 (5ce47ed); runs cts-9 and cts-10 | open |
+| signal nets routed within twice their half-perimeter or 500 um of it (own detour check) | 124 nets over, 76 of them with a macro inside their pins' box; signoff-9 166 | run signoff-10 (868fe50), `make check-detour`; run signoff-9 (5ce47ed) | open |
+| aspect ratio 1.0 to 1.3 at 46% utilization; outline at most 3,100,000 um2 | core 1,643.12 x 1,816.96 um, aspect 1.106, die 1,663.36 x 1,838.72 um (3,058,453 um2); utilization 43.8% at placement (run route-3, flow of 4fea2d4) | run signoff-10 (868fe50) (sign-off goals 3 of 3) | met |
+| pin sides (streams west, results east, APB and trigger south, test north) | 266 signal pins on their planned edges | run signoff-10 (868fe50), floorplan check 11 of 11 | met |
+| signals on met1 to met4, grid on met4 and met5 | routing, DRC and LVS pass at sign-off; the rerouting stage took 547 router violations on 20 nets to none; 2 nets stay over the antenna ratio (net1258 on met3 at 923.37 against 400, net281 on met2 at 402.87), which the flow's antenna rounds (56 nets to 2) did not clear; signoff-9 passed antennas | run signoff-10 (868fe50); run signoff-9 (5ce47ed) | open |
+| static IR drop 3% per rail at 8 mW per macro | 0.108% (1.73 mV) on VDD, 0.101% (1.61 mV) on VSS, fed at the grid's block pins on the west and east die edges | run signoff-10 (868fe50) | met |
+| store of 2,048 words, no 512x32 macro | 8 x 256x32, 2,048 words | run signoff-10 (868fe50), `make check-store` | met |
+| planned size about 94,000 cells (sign-off allows 188,000) | 94,112 cells after synthesis with LANES = 8, 90,703 counted by sign-off | run signoff-10 (868fe50) | met |
 
 ## What is closed and what is open
 
-Closed: the RTL, testbench, constraints and the own flow from synthesis to GDS; the bench, coverage,
-mutants, equivalence, gate-level simulation, crossings, placement, macros, grid, routing, antennas,
-DRC, LVS, IR drop and power checks; hold; the port buffers; the outline; the hand-off views (`make
-handoff`, see the integration notes).
+Closed: the RTL, testbench, constraints and the own flow from synthesis to GDS, which repeats
+byte for byte through the final database (runs signoff-10 and rep-3); the bench, coverage, mutants,
+equivalence, gate-level simulation, crossings, placement, macros, grid, routing, DRC, LVS, IR drop
+and power checks; hold; the port buffers; the outline; the hand-off views (`make handoff`, see the
+integration notes), which have not been built from signoff-10.
 
 Open, each with its figure in `signoff/pending` and its runs in `runs/`:
 
 - Setup: logic depth in the Newton back end, the basis and the lane sums (runs place-5 to place-7,
   signoff-5, signoff-6, signoff-7); in signoff-9 the basis's chain-to-terms paths, whose cells
-  spread about 300 um north of their registers, are 77 of the 109 failing endpoints. The ECO's
-  surplus step (hold buffers on failing paths made faster, 5ce47ed) gained 0.26 ns on cts-8's
-  routing (run eco-13) and found nothing to do on signoff-9's. The ECO's setup repair by sizing closed it on signoff-5's
+  spread about 300 um north of their registers, are 77 of the 109 failing endpoints, and in
+  signoff-10 the worst path runs inside the Newton unit (-1.159 ns). The ECO's surplus step (hold
+  buffers on failing paths made faster, 5ce47ed) gained 0.26 ns on cts-8's routing (run eco-13),
+  found nothing to do on signoff-9's and one buffer on signoff-10's. The ECO's setup repair by sizing closed it on signoff-5's
   layout (runs eco-7 and eco-9) but lost more than it gained once routed on every later layout
   (signoff-7, eco-10, eco-12), so it is off by default; rebuffering in the ECO stops on RSZ-0074
   (run eco-6).
+- Antennas: 2 nets of signoff-10 stay over the ratio after the flow's antenna rounds, net1258 with
+  a long met3 wire at a flip-flop input (923.37 against 400), where the checker's limit on met3
+  stays 400 with diodes; it needs a layer hop or a shorter route, which no stage makes yet.
 - Slew and SRAM dout load (review finding R10): runs signoff-6 and route-22. The ECO's slew repair
   halves the slew misses but slows two read-data nets by up to 2.4 ns once routed (runs eco-5 and
   eco-8), so it is not in the default flow.
@@ -187,26 +214,15 @@ Open, each with its figure in `signoff/pending` and its runs in `runs/`:
   copies (run cts-4) the overflow is gone but setup, skew at ss and clock-pin slew are worse than
   the default tree's, so neither is in the default flow. Copies of the buffers of slow sparse
   clock nets (ddefedd, runs cts-5 to cts-7) and leaf buffers moved to their loads (f0a6d46, run
-  cts-8) address the clock-pin slew at its cause: in signoff-9 sign-off's clock-pin slew passes and
-  port register skew misses on 1 port register (0.565 ns); the core skew at ss (1.119 ns) and the
-  own check's port register spread at ss remain. Most of the core skew lies between the datapath
+  cts-8) address the clock-pin slew at its cause: in signoff-9 sign-off's clock-pin slew passed and
+  port register skew missed on 1 port register (0.565 ns), but in signoff-10 port register skew
+  misses on 11 (0.699 ns) and clock-pin slew at tt on 6 pins (177.58 ps), and the core skew at ss
+  (1.263 ns) and the own check's port register spread at ss remain. Most of the core skew lies between the datapath
   root gate's sinks and those fed from the clock port (0.74 ns of mean arrival at cts-8's third
   global route); a buffer at each clock gate that feeds copies fixed it at the first global route
   but not after the repair rounds (run cts-9).
 - Idle power and detours: the channel, margin and fence placement of run route-22 meets idle power
   and cuts the detour-prone nets, but costs setup from the tree stage on (runs route-22 and route-23).
-- Repeatability: Yosys's netlist changes from run to run in about 22 instance names, and the
-  placement with it (run signoff-6). Since 7daebc4 the synthesis writes the netlist again in a
-  canonical order (flow/canonical_netlist.py); six Yosys netlists of the same RTL and synthesis
-  script from six builds in six folders (run syn-1) give one text. The tree stage still parted
-  between two runs (cts-7 and signoff-8; run rep-1): its two databases differ only in the
-  orientation of one flip-flop, set by the tool's mirroring step, which takes its cells in the
-  order of a hash table keyed by object addresses. Since 583b5a7 an own mirroring stage takes them
-  in the block's instance order (flow/mirror.tcl), and three folders run side by side wrote the
-  same placement, tree-stage and third-global-route files byte for byte (run rep-2); two clean
-  clones of one flow wrote the same detailed-routing database (rep-2 and signoff-9). The stages
-  after detailed routing have not been repeated.
-
 ## Layout of the repository
 
 | folder | contents |
