@@ -3,8 +3,8 @@ signoff-10: a whole make signoff of 868fe50 from a clean clone
 
 Source: a clean clone of 868fe50 (the APB bridge repaired in 45ac0bf, the static drop fed at the
 grid's block pins in 3686817, and the bench's staggered_release run), its build folder a new empty
-folder, ``make signoff`` at the Makefile's 8 threads from 22:20 UTC: detailed routing done at 01:05,
-GDS at about 02:55 (4 h 35 min, with run rep-3 beside it at 8 threads), sign-off verdict at
+folder, ``make signoff`` at the Makefile's 8 threads from 22:20 UTC: detailed routing done at 01:06,
+GDS at 02:51 (4 h 31 min, with run rep-3 beside it at 8 threads), sign-off verdict at
 03:21, own checks after it.
 
 .. image:: signoff-10.png

@@ -21,8 +21,8 @@ Every open item is a row of `signoff/pending` with its figure and cause, and the
 
 ## After release 1.0
 
-The latest whole run is signoff-10 (clean clone of 868fe50, `make signoff` at 8 threads, about
-4 h 35 min to the GDS), made after the repair of the APB bridge (45ac0bf). Its verdict reads
+The latest whole run is signoff-10 (clean clone of 868fe50, `make signoff` at 8 threads, 4 h 31 min
+to the GDS), made after the repair of the APB bridge (45ac0bf). Its verdict reads
 "SIGNOFF FAIL mme_engine (not signed off): 25 passed; failed: antenna; open: slack, clocks,
 electrical". The antenna item (2 nets) was not on that run's pending list and is listed now, with
 the layout unchanged. The flow repeats through the final database: run rep-3, a clean clone of
