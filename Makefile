@@ -31,7 +31,7 @@ define check_log
 	! grep -E '\[(ERROR|WARNING STA-[0-9]+)\].*(not found|no valid objects)|\[ERROR ' $(1)
 endef
 
-.PHONY: all kit synth floorplan scan pdn place stitch cts route eco reroute antenna final gds image final-image signoff ci clean
+.PHONY: all kit synth floorplan scan pdn place stitch cts route eco reroute mend antenna final gds image final-image signoff ci clean
 
 all: place
 
@@ -177,11 +177,27 @@ $(BUILD)/route_reroute.odb: $(BUILD)/route_eco.odb flow/reroute.tcl flow/route_w
 	$(OPENROAD) -log $(LOGS)/reroute.log flow/reroute.tcl
 	$(call check_log,$(LOGS)/reroute.log)
 
-# antenna diodes on the rerouted wires, in a session of their own
+# capacitance, clock-slew and late-leaf mends on the rerouted wires: extraction in its own session,
+# then the mends and the changed nets routed with every other wire kept
+mend: $(BUILD)/route_mend.odb
+$(BUILD)/mend_max.spef $(BUILD)/mend_min.spef &: $(BUILD)/route_reroute.odb flow/mend.tcl flow/config.tcl flow/mend_config.tcl
+	MEND_EXTRACT=1 $(OPENROAD) -log $(LOGS)/mend_extract.log flow/mend.tcl
+	$(call check_log,$(LOGS)/mend_extract.log)
+
+$(BUILD)/route_mend.odb: $(BUILD)/route_reroute.odb $(BUILD)/mend_max.spef $(BUILD)/mend_min.spef flow/mend.tcl flow/clock_balance.tcl flow/clock_repair.tcl flow/route_wires.tcl flow/wire_rc.tcl flow/config.tcl flow/mend_config.tcl $(FLOW_SDC_FILES)
+	$(OPENROAD) -log $(LOGS)/mend.log flow/mend.tcl
+	$(call check_log,$(LOGS)/mend.log)
+
+# antenna diodes on the mended wires, in a session of their own, then diodes beside the gates that
+# the rounds leave over the ratio, in another
 antenna: $(BUILD)/route_antenna.odb
-$(BUILD)/route_antenna.odb: $(BUILD)/route_reroute.odb flow/antenna.tcl flow/route_wires.tcl flow/config.tcl
-	$(OPENROAD) -log $(LOGS)/antenna.log flow/antenna.tcl
+$(BUILD)/route_antenna_rounds.odb: $(BUILD)/route_mend.odb flow/antenna.tcl flow/route_wires.tcl flow/config.tcl
+	ANTENNA_STEP=rounds $(OPENROAD) -log $(LOGS)/antenna.log flow/antenna.tcl
 	$(call check_log,$(LOGS)/antenna.log)
+
+$(BUILD)/route_antenna.odb: $(BUILD)/route_antenna_rounds.odb flow/antenna.tcl flow/route_wires.tcl flow/config.tcl
+	ANTENNA_STEP=gates $(OPENROAD) -log $(LOGS)/antenna_gates.log flow/antenna.tcl
+	$(call check_log,$(LOGS)/antenna_gates.log)
 
 # timing of a routed database that is already built, on the ECO's extraction, for trials short of
 # the final stage (make routed-timing ROUTED_DB=path/to/db.odb ROUTED_TIMING_OUT=folder)
@@ -195,8 +211,8 @@ routed-timing: flow/routed_timing.tcl
 	grep '^routed_timing:' $(LOGS)/routed_timing.log
 
 # fill, netlist, DEF and extracted parasitics, from the antenna stage's routed database
-# (FINAL_SOURCE=route_reroute, route_eco or route reads an earlier stage: the rerouting, the ECO, the
-# detailed routing)
+# (FINAL_SOURCE=route_mend, route_reroute, route_eco or route reads an earlier stage: the mends, the
+# rerouting, the ECO, the detailed routing)
 export FINAL_SOURCE ?= route_antenna
 final: $(BUILD)/final.odb
 $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.def $(BUILD)/final.spef &: $(BUILD)/$(FINAL_SOURCE).odb flow/finish.tcl $(FLOW_SDC_FILES)
@@ -231,7 +247,7 @@ export HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift capture
 HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF)/mme_engine_%.sdc)
 # the release and the run that the views come from, named in the manifest; a release sets the run
-RELEASE := 1.0
+RELEASE := 1.1
 HANDOFF_RUN ?= $(BUILD)
 
 .PHONY: handoff
