@@ -1030,15 +1030,30 @@ runs named are in ``runs/``.
      - the global route had sent a stream input through an SRAM, and the
        router shorted it to the macro in every iteration (signoff-5); no
        violation left (reroute-1)
+   * - mend
+     - on its own extraction: clock drivers over 0.2 ns at their sinks at ss
+       one size up; clock leaves whose latest sink lies more than 0.95 ns
+       after the clock's earliest at ss lose delay cells while setup into
+       their registers and hold out of them keep 0.1 ns; SRAM outputs within
+       10% of their capacitance limit get a buffer beside the pin; cell
+       outputs within 10% of their limit one size up; the changed nets
+       routed again with every other wire kept
+     - dout wires follow guides round the channel mouth, so the wire, not
+       the pin, is the load; leaves that the tree stage's balance delayed
+       came late once the routing repair's clock split buffers added levels
+       ahead of them (signoff-10)
    * - antenna rounds
      - up to three rounds of diodes on the routed wires, until no net is over
        the ratio, with every other cell held, each routed again from the
        wires in the stage's own session; a round
        that raises the router's violations or does not lower the antenna
-       count is undone
+       count is undone; then, in a session of its own, a diode beside each
+       gate pin still over the ratio, its net routed again, kept only if no
+       net is left over the ratio
      - diodes on the guides leave about 55 nets over the ratio on the
-       wires (signoff-5); two rounds took them to none with the router
-       clean (antenna-2)
+       wires (signoff-5); the repair adds no diode to a net that already
+       has one, and such a diode can stand beside another gate of the net,
+       joined to the failing one only on a higher layer (signoff-10)
    * - final
      - fill and decap, netlist with supplies, extraction, GDS
      - the hand-off views and sign-off read these
