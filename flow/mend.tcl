@@ -322,10 +322,16 @@ proc upsize_loaded_drivers {nets margin sizes} {
 }
 upsize_loaded_drivers [loaded_nets 15e-15] $mend_cap_margin $mend_driver_sizes
 
-# The changed nets take placement estimates over the extraction, as in the ECO.
+# The changed nets take placement estimates over the extraction, as in the ECO. The extraction still
+# names the removed delay cells and their output nets, so the timer's warnings for those
+# (STA-1648, STA-1650) are expected here and held back.
 estimate_parasitics -placement
+suppress_message STA 1648
+suppress_message STA 1650
 read_spef -corner slow $build/mend_max.spef
 read_spef -corner fast $build/mend_min.spef
+unsuppress_message STA 1648
+unsuppress_message STA 1650
 report_corners "mended, changed nets estimated"
 report_check_types -max_slew -max_capacitance -violators > $reports/mend_after_electrical.rpt
 
