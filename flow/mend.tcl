@@ -322,6 +322,73 @@ proc upsize_loaded_drivers {nets margin sizes} {
 }
 upsize_loaded_drivers [loaded_nets 15e-15] $mend_cap_margin $mend_driver_sizes
 
+# 5. Repeaters on the data inputs' long wires, one or two sizes down. The stream inputs change with
+# the drive's data while the block is halted, and on signoff-10's layout the long-wire buffers that
+# they drive (110 of them buf_16) drew 0.41 mW of internal power of the 3.38 mW halted. A smaller
+# size is kept only where the setup slack through the cell at ss, the slew at its loads and its
+# load against the new limit keep their margins; else the cell goes back to its size.
+proc input_repeaters {} {
+  set repeaters {}
+  set seen [dict create]
+  foreach port [all_inputs -no_clocks] {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+    set frontier [list [get_nets [[$bterm getNet] getName]]]
+    while {[llength $frontier] > 0} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      if {[llength $net] == 0} continue
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set name [get_full_name $cell]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} continue
+        lappend repeaters $cell
+        lappend frontier [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+  }
+  return $repeaters
+}
+proc repeater_fits {cell setup_margin slew_limit} {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {[path_slack -through $output -path_delay max -scenes slow] < $setup_margin} { return 0 }
+  set net [get_nets -of_objects $output]
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [get_property $load slew_max]
+    if {[string is double -strict $slew] && $slew > $slew_limit} { return 0 }
+  }
+  set check [capacitance_check $net]
+  if {[llength $check] == 2 && [lindex $check 1] > [lindex $check 0]} { return 0 }
+  return 1
+}
+proc downsize_input_repeaters {sizes setup_margin slew_limit} {
+  set resized 0
+  set kept 0
+  foreach cell [input_repeaters] {
+    set master [get_property $cell ref_name]
+    if {![dict exists $sizes $master]} continue
+    set done 0
+    foreach smaller [dict get $sizes $master] {
+      replace_cell $cell $smaller
+      if {[repeater_fits $cell $setup_margin $slew_limit]} {
+        set done 1
+        break
+      }
+    }
+    if {$done} {
+      incr resized
+    } else {
+      replace_cell $cell $master
+      incr kept
+    }
+  }
+  utl::info FLW 139 "input repeaters: $resized sized down, $kept kept at their size"
+  return $resized
+}
+downsize_input_repeaters $mend_repeater_sizes $mend_repeater_setup_margin $mend_repeater_slew
+
 # The changed nets take placement estimates over the extraction, as in the ECO. The extraction still
 # names the removed delay cells and their output nets, so the timer's warnings for those
 # (STA-1648, STA-1650) are expected here and held back.

@@ -20,3 +20,11 @@ set mend_driver_sizes [dict create \
   sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_4 \
   sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_6 sky130_fd_sc_hd__inv_8 \
   sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16]
+# Repeaters on the data inputs' wires: the smaller sizes tried, smallest first, and the setup
+# slack (ns at ss) and slew at their loads (ns at ss, against the specification's 0.75 ns) that
+# each must keep.
+set mend_repeater_sizes [dict create \
+  sky130_fd_sc_hd__buf_16 {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12} \
+  sky130_fd_sc_hd__buf_12 {sky130_fd_sc_hd__buf_8}]
+set mend_repeater_setup_margin 0.30
+set mend_repeater_slew 0.60
