@@ -184,9 +184,15 @@ $(BUILD)/mend_max.spef $(BUILD)/mend_min.spef &: $(BUILD)/route_reroute.odb flow
 	MEND_EXTRACT=1 $(OPENROAD) -log $(LOGS)/mend_extract.log flow/mend.tcl
 	$(call check_log,$(LOGS)/mend_extract.log)
 
-$(BUILD)/route_mend.odb: $(BUILD)/route_reroute.odb $(BUILD)/mend_max.spef $(BUILD)/mend_min.spef flow/mend.tcl flow/clock_balance.tcl flow/clock_repair.tcl flow/route_wires.tcl flow/wire_rc.tcl flow/config.tcl flow/mend_config.tcl $(FLOW_SDC_FILES)
+$(BUILD)/route_mend_routed.odb: $(BUILD)/route_reroute.odb $(BUILD)/mend_max.spef $(BUILD)/mend_min.spef flow/mend.tcl flow/clock_balance.tcl flow/clock_repair.tcl flow/route_wires.tcl flow/wire_rc.tcl flow/config.tcl flow/mend_config.tcl $(FLOW_SDC_FILES)
 	$(OPENROAD) -log $(LOGS)/mend.log flow/mend.tcl
 	$(call check_log,$(LOGS)/mend.log)
+
+# nets that the mend's routing left with violations, routed again with new guides
+$(BUILD)/route_mend.odb: $(BUILD)/route_mend_routed.odb flow/reroute.tcl flow/route_wires.tcl flow/config.tcl
+	REROUTE_SOURCE=route_mend_routed REROUTE_REPORT=$(BUILD)/reports/mend_drc.rpt REROUTE_TARGET=route_mend \
+	  $(OPENROAD) -log $(LOGS)/mend_reroute.log flow/reroute.tcl
+	$(call check_log,$(LOGS)/mend_reroute.log)
 
 # antenna diodes on the mended wires, in a session of their own, then diodes beside the gates that
 # the rounds leave over the ratio, in another

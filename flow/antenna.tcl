@@ -41,7 +41,7 @@ proc count_violations {report} {
 }
 
 # the router's violations left by the mend stage, which neither step may raise
-set drc_before [count_violations $reports/mend_drc.rpt]
+set drc_before [count_violations $reports/route_mend_drc.rpt]
 utl::info FLW 95 "$drc_before router violations before the antenna rounds"
 
 set block [ord::get_db_block]

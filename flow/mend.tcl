@@ -466,13 +466,13 @@ proc count_violations {report} {
   close $drc_file
   return $count
 }
+# Nets left with violations are routed again by the rerouting stage's script in a session of its own
+# (REROUTE_TARGET=route_mend): in run signoff-12's first start a resized scan-enable buffer's net
+# crossed u_bank_2.u_half_1 and shorted to it in every iteration.
 detailed_route -output_drc $reports/mend_drc.rpt -droute_end_iter $route_iterations -verbose 1
 set drc_count [count_violations $reports/mend_drc.rpt]
 utl::info FLW 135 "the mend's routing left $drc_count violations"
-if {$drc_count > 0} {
-  utl::error FLW 136 "the mend's routing left $drc_count router violations ($reports/mend_drc.rpt)"
-}
 check_antennas -report_file $reports/antenna_mend.rpt
 global_connect
 check_supplies
-write_db $build/route_mend.odb
+write_db $build/route_mend_routed.odb

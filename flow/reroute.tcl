@@ -22,6 +22,10 @@ file mkdir $reports
 source flow/libraries.tcl
 set source route_eco
 if {[info exists ::env(REROUTE_SOURCE)]} { set source $::env(REROUTE_SOURCE) }
+# The stage also serves the mend stage's routing (REROUTE_TARGET=route_mend), with reports of its own.
+set target route_reroute
+if {[info exists ::env(REROUTE_TARGET)]} { set target $::env(REROUTE_TARGET) }
+set tag [expr {$target eq "route_reroute" ? "reroute" : $target}]
 read_db $build/$source.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -105,7 +109,7 @@ if {[dict size $nets] > 0 && $reroute_rounds > 0} {
     odb::dbNet_destroy $net
     utl::info FLW 87 "$name routed again as $new_name"
   }
-  global_route -end_incremental -congestion_report_file $reports/congestion_reroute.rpt -allow_congestion
+  global_route -end_incremental -congestion_report_file $reports/congestion_$tag.rpt -allow_congestion
 
   # Wires read back from the database that are cut on a pin stop the router (see route_wires.tcl).
   set split 0
@@ -117,13 +121,13 @@ if {[dict size $nets] > 0 && $reroute_rounds > 0} {
     }
   }
   utl::info FLW 92 "$split nets with a wire cut on a pin lose their wires"
-  detailed_route -output_drc $reports/reroute_drc.rpt -droute_end_iter $route_iterations -verbose 1
-  set drc_count [count_violations $reports/reroute_drc.rpt]
+  detailed_route -output_drc $reports/${tag}_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  set drc_count [count_violations $reports/${tag}_drc.rpt]
   utl::info FLW 88 "rerouting left $drc_count router violations, against $drc_before"
 } elseif {[file exists $source_report]} {
-  file copy -force $source_report $reports/reroute_drc.rpt
+  file copy -force $source_report $reports/${tag}_drc.rpt
 }
-check_antennas -report_file $reports/antenna_reroute.rpt
+check_antennas -report_file $reports/antenna_$tag.rpt
 global_connect
 check_supplies
-write_db $build/route_reroute.odb
+write_db $build/$target.odb
