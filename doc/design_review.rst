@@ -132,29 +132,15 @@ run".
      - Each bank's select muxes sit in a tapped row in the middle of its
        channel, between the facing pins.
      - floorplan check in CI (all 256 select cells in their channel rows
-       from place-4 on, 25 outside them in place-3). Route-1's sign-off
-       found no capacitance miss on the dout pins (its one capacitance miss
-       is a cell output). Route-2's global routing overflowed in a band across the lower
-       bank channel and the strip beside it, which route-3's spread
-       placement cleared to 250 overflows over the whole block. Open:
-       route-3's sign-off finds 12 dout pins over 27.6 fF (up to 87 fF),
-       on wires that the router took round the select rows, and route-5's
-       finds them again (up to 61 fF at ff). Route-6's repair on the global
-       route's parasitics left them too (up to 75.8 fF at tt and 66.5 fF at
-       ff on u_bank_3.u_half_0), route-7's too (up to 99.1 fF at ss on
-       u_bank_0.u_half_0 dout0[6]), and route-9's (11 pins, up to 77.1 fF
-       at ss on u_bank_3.u_half_0 dout0[25]), and signoff-3's (up to 83.1
-       fF at ss on u_bank_3.u_half_0 dout0[24]; 15 capacitance misses in
-       all at ss), and signoff-5's (up to 78.1 fF at ss on u_bank_2.u_half_0
-       dout0[25]), signoff-7's (up to 74.15 fF at ss on u_bank_2.u_half_0
-       dout0[25]), cts-7's (up to 73.9 fF at ss on u_bank_1.u_half_0
-       dout0[26]), cts-8's (up to 70.9 fF at ss on u_bank_1.u_half_0
-       dout0[26]), signoff-9's (up to 73.51 fF at ss on u_bank_1.u_half_0
-       dout0[26]) and signoff-10's (up to 88.06 fF at ss on u_bank_0.u_half_0
-       dout0[14]), so R10 stays open. Run route-22 traced the extra load to
-       the global route: each dout net has one load within 39 um, but on the
-       lower macro of each bank 13 nets' guides run along the macro edge to
-       the end of the column and back, and the routed wires follow them.
+       from place-4 on). The select rows alone did not close it: each dout
+       net has one load within 39 um, but on the lower macro of each bank
+       the global route sends about a dozen nets along the macro edge to
+       the end of the column and back (run route-22), and the routed wires
+       follow, up to 88.06 fF at ss in signoff-10. The mend stage
+       (flow/mend.tcl) puts a buffer beside each SRAM output pin whose load
+       is within 10% of its limit, so that the wire hangs on the buffer:
+       signoff-12 (761f9c3) has no pin over its capacitance limit at any
+       corner, with 12 dout pins buffered. Closed.
    * - S1
      - The speed word was in 2^-16 turn per step, which is 15.3 Hz steps at
        1 MS/s. A 100 Hz machine ran at 106.8 Hz.

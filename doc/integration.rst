@@ -8,18 +8,18 @@ east edges and the logic in the strip between them. Signals route on met1 to
 met4 inside the block, and its power grid uses met4 and met5.
 
 **The block is not signed off.** The views described here are those of
-release 1.0, built from the routed layout of run signoff-6 (the whole ``make
-signoff`` of the tree of commit 3363d22), whose sign-off verdict was SIGNOFF
-OPEN. Routing, antennas, DRC and LVS pass and hold is met in every mode and
-corner. Setup at ss, slew and capacitance, port register skew and clock-pin
-slew are open, and so are the block's own checks of core skew, idle power
-and detours. Every open item is listed with its figure in the sign-off
-pending list (``signoff/pending``). Until one sign-off run passes every
-check, these views serve floorplanning and chip timing with those misses
-known.
+release 1.1, built from the routed layout of run signoff-12 (the whole
+``make signoff`` of a clean clone of commit 761f9c3). Release 1.1 replaces
+release 1.0, whose netlist and layout carry an APB bridge fault repaired in
+commit 45ac0bf. Antennas, capacitance, port register skew and clock-pin slew
+pass, and hold is met in every mode and corner. Setup at ss and slew are
+open, and so are the block's own checks of core skew, idle power and
+detours. Every open item is listed with its figure in the sign-off pending
+list (``signoff/pending``). Until one sign-off run passes every check, these
+views serve floorplanning and chip timing with those misses known.
 
 Every figure below names its source. "Hand-off views" means the views that
-``make handoff HANDOFF_RUN="signoff-6 (3363d22)"`` built from signoff-6's
+``make handoff HANDOFF_RUN="signoff-12 (761f9c3)"`` built from signoff-12's
 final database at that commit.
 
 
@@ -28,7 +28,8 @@ Outline and pins
 
 The outline is 1,663.36 x 1,838.72 um (3.058 mm²) with its origin at the
 south-west corner, and the core sits 10.12 um inside the west and east edges
-and 10.88 um inside the south and north edges (run signoff-6, commit 3363d22). The macro is
+and 10.88 um inside the south and north edges (hand-off views of run
+signoff-12, commit 761f9c3). The macro is
 ``CLASS BLOCK`` and its LEF states no symmetry, so it is placed as drawn
 (R0), with the met5 stripes running east to west.
 
@@ -37,7 +38,7 @@ edge. Offsets are measured along the edge from the south-west corner to the
 pin's centre. The LEF holds the exact shapes, and the hand-off folder's
 ``mme_engine_pins.csv`` lists every shape with its side, layer and offset.
 
-.. list-table:: Signal pins (hand-off views of run signoff-6, commit 3363d22)
+.. list-table:: Signal pins (hand-off views of run signoff-12, commit 761f9c3)
    :header-rows: 1
    :widths: 9 9 13 47 22
 
@@ -104,7 +105,7 @@ stripes cross the whole block and land on the macros' met4 power bars. The
 chip grid feeds the block at the met5 stripe ends on the west and east
 edges, which the LEF gives as 1.6 x 1.6 um supply pins.
 
-.. list-table:: Supply pins (hand-off views of run signoff-6, commit 3363d22)
+.. list-table:: Supply pins (hand-off views of run signoff-12, commit 761f9c3)
    :header-rows: 1
    :widths: 12 12 18 58
 
@@ -125,9 +126,9 @@ Both ends of every stripe must be tied to the chip grid, since the block's
 static drop was analysed with every supply pin as a feed point. With 8 mW per
 macro at full load the drop is 0.108% (1.73 mV) on ``VDD`` and 0.101%
 (1.61 mV) on ``VSS`` of the 1.60 V ss supply, against the specification's 3%
-per rail (run signoff-10, commit 868fe50). That figure rests on the 8 mW per
+per rail (run signoff-12, commit 761f9c3). That figure rests on the 8 mW per
 macro, which is an assumed load and not an extracted one, so it is an
-estimate. Sign-off's workload run on signoff-10 reads 79.2 mW for the block
+estimate. Sign-off's workload run on signoff-12 reads 78.9 mW for the block
 (an estimate for the same reason). The
 drop is measured from the block's own feed points, so the chip's drop up to
 those points comes on top, and the chip's limit has to be shared between the
@@ -145,7 +146,7 @@ them. Inside the block each macro has a 4 um halo and soft blockages at its
 channel mouths, and none of that concerns the chip.
 
 We suggest a routing halo of at least 10 um around the outline at the chip
-level. In the hand-off views of run signoff-6 (commit 3363d22) the signal
+level. In the hand-off views of run signoff-12 (commit 761f9c3) the signal
 pins sit at a pitch of 1.36 um on met3 along the west and east edges and
 0.92 um on met2 along the south and north edges, and they need room to fan
 out from there.
@@ -154,7 +155,7 @@ out from there.
 Clocks
 ======
 
-.. list-table:: Clocks (entry offsets from the hand-off views of run signoff-6, commit 3363d22)
+.. list-table:: Clocks (entry offsets from the hand-off views of run signoff-12, commit 761f9c3)
    :header-rows: 1
    :widths: 12 20 20 48
 
@@ -194,7 +195,7 @@ clock pin's minimum and maximum clock tree path. The table gives those
 paths, without any derate, and the mean arrival at the registers (midway
 between the early and the late arrival) that the port budgets count from.
 
-.. list-table:: Insertion delay (hand-off views, run signoff-6, commit 3363d22)
+.. list-table:: Insertion delay (hand-off views of run signoff-12, commit 761f9c3)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -206,35 +207,44 @@ between the early and the late arrival) that the port budgets count from.
      - ``pclk`` max
      - ``pclk`` mean
    * - ss_100C_1v60
-     - 5.32 ns
-     - 7.12 ns
-     - 6.211 ns
-     - 1.23 ns
-     - 1.44 ns
-     - 1.297 ns
+     - 5.01 ns
+     - 6.27 ns
+     - 5.826 ns
+     - 1.22 ns
+     - 1.42 ns
+     - 1.290 ns
    * - tt_025C_1v80
-     - 3.07 ns
-     - 3.86 ns
-     - 3.398 ns
-     - 0.68 ns
-     - 0.81 ns
-     - 0.708 ns
+     - 2.77 ns
+     - 3.52 ns
+     - 3.171 ns
+     - 0.67 ns
+     - 0.80 ns
+     - 0.704 ns
    * - ff_n40C_1v95
-     - 2.03 ns
-     - 2.52 ns
-     - 2.222 ns
+     - 1.86 ns
+     - 2.33 ns
+     - 2.071 ns
      - 0.45 ns
-     - 0.55 ns
-     - 0.474 ns
+     - 0.54 ns
+     - 0.472 ns
 
 The spread of the core tree is larger than the specification's 0.6 ns at
-ss. The block's own skew check on signoff-6's layout and SPEF (commit
-3363d22) reads 1.362 ns at ss over 3,753 sinks, with the eight SRAM ``clk0``
-pins at 7.400 to 7.419 ns from the pin, and 0.505 ns at ff. Sign-off reads a port register skew of 0.591 ns at ss on 18 of the
-187 port registers of ``clk`` and a clock-pin slew of 336 ps at tt on 101
-pins (run signoff-6, commit 3363d22). All three are open items. The ``clk``
-pin loads the chip's clock driver with 0.349 pF in the ss model of run
-signoff-6 (0.286 pF at ff).
+ss, and it is an open item. The block's own skew check on signoff-12's
+layout and SPEF (commit 761f9c3) reads 0.978 ns at ss over 3,753 sinks,
+with the eight SRAM ``clk0`` pins at 6.959 to 7.310 ns from the pin, and
+0.412 ns at ff. Sign-off reads a port register skew of 0.364 ns at ss, with
+none of the 188 port registers of ``clk`` over 0.5 ns, and a clock-pin slew
+of 131.66 ps at tt, with none of 3,835 pins over 150 ps (run signoff-12,
+commit 761f9c3). The ``clk`` pin loads the chip's clock driver with
+0.326 pF in the ss model (0.268 pF at ff) of the hand-off views of run
+signoff-12 (commit 761f9c3).
+
+Sign-off's clock arrival at the port registers (mean 7.247 ns at ss) lies
+about 1.4 ns after the model's mean of 5.826 ns. Sign-off drives the ``clk``
+pin with the buf_4 that the block's SDC sets on every input, which takes
+about 0.6 ns at ss into the pin's 0.33 pF, and applies the 5% late derate,
+while the model counts from the pin and holds no derate. That account comes
+from reading the two setups and has not been measured term by term.
 
 
 Resets
@@ -278,7 +288,7 @@ The block has full scan with nine chains, stitched by location after
 placement. No chain mixes clocks, and none ends on the first stage of a
 synchroniser.
 
-.. list-table:: Scan chains (run signoff-6, shift simulation on its netlist)
+.. list-table:: Scan chains (run signoff-12, commit 761f9c3, shift simulation on its netlist)
    :header-rows: 1
    :widths: 14 14 18 54
 
@@ -293,12 +303,12 @@ synchroniser.
        ``scan_out[7]`` out
    * - 8
      - ``pclk``
-     - 88
+     - 90
      - ``scan_in[8]`` in, ``scan_out[8]`` out
 
 A full load takes 469 shift cycles, 23.45 us at the 20 MHz shift clock, and
-the 3,833 scan flip-flops shift as expected on the routed netlist of
-signoff-6 (commit 3363d22). The modes are set by two static pins.
+the 3,835 scan flip-flops shift as expected on the routed netlist of
+signoff-12 (commit 761f9c3). The modes are set by two static pins.
 
 .. list-table:: Test modes
    :header-rows: 1
@@ -385,17 +395,17 @@ port. Every port is driven as by a ``sky130_fd_sc_hd__buf_4`` and loaded with
      - 39.625 ns
 
 The Liberty models count from the clock pin instead, with the tree inside
-the arcs. For example, the ss model of run signoff-6 gives ``result_data`` a
-clock-to-output of up to 9.03 ns from the ``clk`` pin at 10.8 fF. Less the
-mean arrival of 6.211 ns that leaves 2.81 ns inside the block, within the
-5.925 ns of the budget. The input hold arcs are large for the same reason.
-At ss the ``voltage_*`` and ``angle_*`` inputs must be held up to 4.19 and
-4.97 ns after the ``clk`` edge at the pin, which a sender on the chip's own clock
-meets only if its clock arrives about as late as the block's registers'
-clock. We expect the chip to balance its tree against the block's clock tree
-path rather than to pad the data.
+the arcs. For example, the ss model of run signoff-12 (commit 761f9c3) gives
+``result_data`` a clock-to-output of up to 8.44 ns from the ``clk`` pin at
+10.8 fF. Less the mean arrival of 5.826 ns that leaves 2.61 ns inside the
+block, within the 5.925 ns of the budget. The input hold arcs are large for
+the same reason. At ss the ``voltage_*`` and ``angle_*`` inputs must be held
+up to 4.62 and 4.57 ns after the ``clk`` edge at the pin, which a sender on
+the chip's own clock meets only if its clock arrives about as late as the
+block's registers' clock. We expect the chip to balance its tree against the
+block's clock tree path rather than to pad the data.
 
-.. list-table:: Model arcs by interface (hand-off views, run signoff-6, commit 3363d22)
+.. list-table:: Model arcs by interface (hand-off views of run signoff-12, commit 761f9c3)
    :header-rows: 1
    :widths: 30 10 20 20 20
 
@@ -406,45 +416,46 @@ path rather than to pad the data.
      - Clock-to-output at ss / ff
    * - ``voltage_*`` in, ``step_trigger``
      - ``clk``
-     - -0.322 ns
-     - 4.497 ns
+     - -0.241 ns
+     - 4.621 ns
      -
    * - ``angle_*`` in
      - ``clk``
-     - -1.940 ns
-     - 4.972 ns
+     - -0.256 ns
+     - 4.565 ns
      -
    * - ``result_ready``
      - ``clk``
-     - 0.287 ns
-     - 4.300 ns
+     - -0.543 ns
+     - 3.529 ns
      -
    * - ``voltage_ready``, ``angle_ready``
      - ``clk``
      -
      -
-     - 7.64 to 8.08 / 2.83 to 3.03 ns
+     - 7.84 to 8.08 / 2.86 to 3.00 ns
    * - ``result_valid``, ``result_data``
      - ``clk``
      -
      -
-     - 7.28 to 9.03 / 2.59 to 3.29 ns
+     - 6.99 to 8.44 / 2.48 to 2.99 ns
    * - ``psel``, ``pwrite``, ``paddr``, ``pwdata``
      - ``pclk``
-     - 2.059 ns
-     - -0.038 ns
+     - 1.045 ns
+     - 0.280 ns
      -
    * - ``prdata``, ``pready``, ``pslverr``
      - ``pclk``
      -
      -
-     - 2.18 to 3.45 / 0.76 to 1.15 ns
+     - 2.18 to 3.53 / 0.76 to 1.18 ns
 
 Clock-to-output figures are interpolated in the tables at 10.8 fF, and a
 negative setup means that the data may arrive after the clock edge at the
-pin. The block's own sign-off reads -0.942 ns of setup at ss on 171 of 8,089
-endpoints, the worst on a path between registers inside the block, and meets
-hold in every mode and corner (run signoff-6, commit 3363d22).
+pin. The block's own sign-off reads -1.146 ns of setup at ss on 66 of 8,092
+endpoints, the worst on a path between registers inside the block. It meets
+hold in every mode and corner, with a worst slack of 0.085 ns at ff,
+0.205 ns at tt and 0.423 ns at ss (run signoff-12, commit 761f9c3).
 
 
 Timing models
@@ -466,12 +477,12 @@ listed the supplies as plain inputs and given the cells' area.
 The models hold no on-chip variation derate, and their setup and hold arcs
 are single values, so the chip's derate reaches only the clock-to-output
 arcs. On the netlist with the SPEF, with the block's 5% derate, the port
-slack is up to 0.496 ns (setup) and 0.493 ns (hold) smaller at ss than
-through the model, 0.260 and 0.274 ns at tt and 0.170 and 0.180 ns at ff. The
+slack is up to 0.414 ns (setup) and 0.459 ns (hold) smaller at ss than
+through the model, 0.219 and 0.251 ns at tt and 0.144 and 0.165 ns at ff. The
 chip must keep that much margin at the block's inputs, or time the block
-from its netlist and SPEF. Without the derate the two agree within 0.049 ns
-at ss, 0.031 ns at tt and 0.023 ns at ff, worst at the hold of
-``result_valid`` (hand-off views, run signoff-6, commit 3363d22).
+from its netlist and SPEF. Without the derate the two agree within 0.042 ns
+at ss, 0.026 ns at tt and 0.019 ns at ff, worst at the hold of
+``result_data[45]`` (hand-off views of run signoff-12, commit 761f9c3).
 
 Two kinds of port are not represented well by the models. The reset pins
 carry a setup arc made from the 12.5 ns assertion bound, which the chip
@@ -612,18 +623,19 @@ fault stops it.
 
 The small top (``mme_engine_top``, one instance with every port brought
 out) is written at run time into the build folder's ``handoff_work``
-folder, with the port slack of both sides. On the views of run signoff-6,
-built at its own commit 3363d22, all three corners pass. Each SPEF annotates
-every driver that has a load. The 746 drivers without one have no wire to
-extract. They are the 256 outputs of the unused SRAM read ports, 287 dummy
-clock loads, 154 tie-cell outputs, 46 buffers whose outputs drive nothing,
+folder, with the port slack of both sides. On the views of run signoff-12,
+built at its own commit 761f9c3, all three corners pass. Each SPEF annotates
+every driver that has a load. The 760 drivers without one have no wire to
+extract. They are the 256 outputs of the unused SRAM read ports, 292 dummy
+clock loads, 155 tie-cell outputs, 54 buffers whose outputs drive nothing,
 which the flow leaves in place, the two supply nets and the unread
 ``penable``.
 
-The checks were seen to fail on the views of run signoff-5 (b2dcd61) with a
-fault put in by hand, in a scratch copy of the hand-off folder with the
-other views linked in, at commit e7ef470. These fault checks were not
-repeated on the views of run signoff-6.
+The table gives the first failing line of each check with one fault put in
+by hand. These runs were made at commit e7ef470 on the views of run
+signoff-5 (b2dcd61), each in a scratch copy of the hand-off folder with the
+other views linked in. They were not repeated on the views of release 1.1,
+and the counts and line numbers in the table are those of signoff-5's views.
 
 .. list-table::
    :header-rows: 1

@@ -730,3 +730,47 @@ global routing, and the DRC count that of detailed routing.
      - the same
      - the same
      - signoff-10.rst
+   * - mend-1
+     - flow of 8f00395 by hand on signoff-10's rerouted database, 8 threads
+     - final stage and GDS; sign-off's antenna, clocks, electrical, slack, parasitics and power
+       items, own skew, clock-port and idle-power checks
+     - -1.158 (sign-off)
+     - -30.57 (sign-off)
+     - met (sign-off, +0.422 / +0.093)
+     - signoff-10's
+     - 0 after the mend's routing and after each antenna round
+     - not counted
+     - mend-1.rst
+   * - antenna-3
+     - antenna stage's gate step of 8f00395 by hand on signoff-10's antenna-stage database,
+       4 threads
+     - antenna stage (2 nets over the ratio to none)
+     - not timed
+     - not timed
+     - not timed
+     - signoff-10's
+     - 0
+     - not counted
+     - mend-1.rst
+   * - signoff-11
+     - clean clone of dbca568, ``make signoff``, 8 threads, on a copy of signoff-10's build
+       (stages through the rerouting taken as built)
+     - sign-off and the own checks
+     - -1.158 (sign-off)
+     - -30.57 (sign-off)
+     - met (sign-off, +0.422 / +0.093)
+     - signoff-10's
+     - 0 after the mend's routing and after each antenna round
+     - 90,703 (sign-off)
+     - signoff-11.rst
+   * - signoff-12
+     - clean clone of 761f9c3, ``make signoff`` and ``make handoff``, 8 threads, on a copy of
+       signoff-10's build (stages through the ECO taken as built)
+     - sign-off, the own checks and the hand-off views (release 1.1)
+     - -1.146 (sign-off)
+     - -30.44 (sign-off)
+     - met (sign-off, +0.423 / +0.085)
+     - signoff-10's
+     - 16 after the mend's routing, 0 after its rerouting and after each antenna round
+     - 90,703 (sign-off)
+     - signoff-12.rst
