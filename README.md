@@ -135,7 +135,7 @@ under `build/kit/`.
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/mme_engine/` |
 | `make gds` | the rest of the flow: scan stitching, clock tree (with copies of the buffers of slow sparse clock nets for their far groups of loads, and leaf buffers far from their loads moved to them) and repair, a first global route, a buffer at every switching port with clock, slew, setup and hold repair on its parasitics (`flow/route_repair.tcl`), a second global route with three rounds of antenna diodes, a second repair round, a third global route with its own antenna rounds, detailed routing, the hold ECO on the routed database (extraction in its own session, the changed nets routed with every other wire kept), the nets that routing left with violations routed again with new guides that keep out of the SRAMs (`flow/reroute.tcl`), the mends on their own extraction (`flow/mend.tcl`: slow clock drivers sized up, delay cells taken from late clock leaves where setup and hold keep their margins, a buffer beside each SRAM output pin near its capacitance limit, overloaded cells sized up, repeaters on the data inputs sized down where timing allows; nets left with router violations routed again as in the rerouting stage), up to three rounds of antenna diodes on the routed wires until none is over the ratio and a diode beside each gate that they leave over it (`flow/antenna.tcl`), fill, netlist, SPEF and GDS |
 | `make signoff PLACE_SOURCE=store_buffers` (or `stream_registers`) | the flow with a buffer at the strip end of each SRAM channel for the write data (and, with `stream_registers`, the stream-input registers beside their pins) ahead of placement; measured in runs route-19 and route-21, not in the default flow |
-| `make antenna ECO_STEPS="setup hold"` | the ECO with setup repair by sizing and pin swaps as well as hold (undone when it changes more than 200 cells), then the rerouting and antenna stages (runs eco-7 to eco-12 and signoff-7); `slew` and `clock` name the other repairs (runs eco-5 and eco-8 for slew) |
+| `make antenna ECO_STEPS="setup hold"` | the ECO with setup repair by sizing and pin swaps as well as hold (undone when it changes more than 200 cells), then the rerouting, mend and antenna stages (runs eco-7 to eco-12 and signoff-7); `slew` and `clock` name the other repairs (runs eco-5 and eco-8 for slew) |
 | `make routed-timing ROUTED_DB=... ROUTED_TIMING_OUT=...` | setup, hold and slew of an already routed database on the ECO's extraction, for trials that stop short of the final stage |
 | `make signoff` | everything through the GDS, then the whole `signoff run signoff/mme_engine.toml --record` and `make -k checks` (outside CI; from an empty build folder run signoff-10 reached the GDS after 4 h 31 min at 8 threads and the verdict half an hour later) |
 | `make handoff [HANDOFF_RUN=NAME]` | the views for chip integration from the final database (GDS, abstract LEF, pin table, netlist with supply pins, a Liberty model at ss, tt and ff, SPEF at max, nom and min, each mode's SDC), checked against each other and the database at every corner, with a manifest naming the run and the commit; see the integration notes |
