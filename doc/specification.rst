@@ -1036,12 +1036,17 @@ runs named are in ``runs/``.
        after the clock's earliest at ss lose delay cells while setup into
        their registers and hold out of them keep 0.1 ns; SRAM outputs within
        10% of their capacitance limit get a buffer beside the pin; cell
-       outputs within 10% of their limit one size up; the changed nets
-       routed again with every other wire kept
+       outputs within 10% of their limit one size up; repeaters on the data
+       inputs' wires sized down where setup keeps 0.3 ns and slew stays
+       within 0.6 ns; the changed nets routed again with every other wire
+       kept, and nets left with router violations routed again as in the
+       rerouting stage
      - dout wires follow guides round the channel mouth, so the wire, not
        the pin, is the load; leaves that the tree stage's balance delayed
        came late once the routing repair's clock split buffers added levels
-       ahead of them (signoff-10)
+       ahead of them (signoff-10); the stream inputs' repeaters toggle
+       while the block is halted, and their smaller sizes took idle power
+       from 19.6% to 18.6% (signoff-11, signoff-12)
    * - antenna rounds
      - up to three rounds of diodes on the routed wires, until no net is over
        the ratio, with every other cell held, each routed again from the
