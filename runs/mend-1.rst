@@ -95,6 +95,11 @@ antenna-3
    [INFO FLW-0143] antenna_gate_1 beside u_newton.g_weights\[0\].value_copy\[15\]$_DFFE_PP_/D on net1258
    [INFO FLW-0144] diodes beside 2 gate pins: 0 router violations, 0 nets over the antenna ratio
 
+.. image:: antenna-3.png
+
+The picture shows antenna-3's routed database (before fill) on met1 to met4; the two new diodes
+are single cells and do not show at this scale.
+
 The step took signoff-10's 2 antenna nets to none with the router clean, in about 6 minutes. In
 mend-1 and in signoff-11 the diode rounds leave no net, so the step has nothing to do there; on
 another layout it is the step that handles what the rounds leave. Its result was not carried on to

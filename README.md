@@ -54,27 +54,27 @@ listed in `signoff/pending`.
 
 | target (the specification's limit) | measured | source | status |
 |---|---|---|---|
-| core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | routed, sign-off reads -1.146 ns (TNS -30.44 ns, 66 of 8,092 endpoints, worst in the Newton unit) | run signoff-12 | open |
-| slew 0.75 ns and the Liberty capacitance limits at every corner | 657 pins over the slew limit at ss (worst u_bank_1.u_half_0 din0[3] 3.878 ns); no pin over its capacitance limit at any corner | run signoff-12 | open |
-| hold at ss and ff, 50 ps uncertainty | met in every mode and corner at sign-off (worst +0.085 ns at ff, +0.205 ns at tt, +0.423 ns at ss) | run signoff-12 | met |
-| port register skew 0.5 ns, clock-pin slew 150 ps at tt (sign-off's bars) | 0.364 ns at ss, 0 of 188 port registers over; clock-pin slew 131.66 ps at tt, 0 of 3,835 pins over | run signoff-12 | met |
-| APB 40 MHz asynchronous, scan shift 20 MHz | constrained in the func, shift and capture SDCs; functional mode holds scan_enable low, shift mode times it live; sign-off passes sdc 30/30, constrained 26/26, exceptions 3/3 and crossings 10/10 | run signoff-12, constraints of 5b2a887 | met |
-| full scan, nine chains, none on two clocks or ending on a synchroniser | 8 clk chains of 468 or 469 flops and a pclk chain of 90; shift simulation passes on the routed netlist (3,835 flops) | run signoff-12, `make check-scan` | met |
-| clock gating | 2 root gates and the leaf gates from synthesis; the gated branches stay quiet outside steps and table accesses (`make check-gating`) | run signoff-12, `make check-gating`; CI | met |
-| Newton iteration within 20 cycles | 20 (24 and 22 with six and seven lanes, within their scaled bounds) | bench of run signoff-12; six and seven lanes at 1e5a7c0 (`make bench-lanes`) | met |
-| step within 80 cycles | 73 (three iterations; 87 and 80 with six and seven lanes) | bench of run signoff-12; six and seven lanes at 1e5a7c0 (`make bench-lanes`) | met |
-| outputs bit-exact to the reference model | 400-step workload, 20 vector cases and 5 solver cases bit-exact | bench of run signoff-12, 14 of 14 items | met |
-| APB accesses after staggered reset releases (interface specification, Requests that meet) | `presetn` released first, `rst_n` 1 to 6 `pclk` cycles later in quarter steps, a write in each quarter cycle around `rst_n`'s release and a table read back to back: 168 cases, none fails | bench run staggered_release of run signoff-12 | met |
-| coverage 90% of lines and branches | 99.82% of lines, 99.13% of branches | run signoff-12, sign-off coverage; CI | met |
-| idle power at most 15% of full load | 18.6% on the routed netlist and SPEF at ss (3.169 mW halted against 17.059 mW in the sustained workload, standard cells only, activity from the bench's halted and workload runs) | run signoff-12, `make check-power` | open |
-| core-domain skew within 0.6 ns, SRAM clk0 pins included | routed, the own check reads 0.978 ns at ss and 0.412 ns at ff with the SPEF; the own clock-port check passes at ss, tt and ff (clk port registers within 0.337 ns of their mean at ss, clock-pin slew 0.136 ns at tt) | run signoff-12 | open |
-| signal nets routed within twice their half-perimeter or 500 um of it (own detour check) | 123 nets over, 76 of them with a macro inside their pins' box | run signoff-12, `make check-detour` | open |
+| core clock 80 MHz at ss, 1.60 V, 100 C, 5% OCV, 375 ps setup uncertainty | routed, sign-off reads -1.146 ns (TNS -30.44 ns, 66 of 8,092 endpoints, worst in the Newton unit) | run signoff-12 (761f9c3) | open |
+| slew 0.75 ns and the Liberty capacitance limits at every corner | 657 pins over the slew limit at ss (worst u_bank_1.u_half_0 din0[3] 3.878 ns); no pin over its capacitance limit at any corner | run signoff-12 (761f9c3) | open |
+| hold at ss and ff, 50 ps uncertainty | met in every mode and corner at sign-off (worst +0.085 ns at ff, +0.205 ns at tt, +0.423 ns at ss) | run signoff-12 (761f9c3) | met |
+| port register skew 0.5 ns, clock-pin slew 150 ps at tt (sign-off's bars) | 0.364 ns at ss, 0 of 188 port registers over; clock-pin slew 131.66 ps at tt, 0 of 3,835 pins over | run signoff-12 (761f9c3) | met |
+| APB 40 MHz asynchronous, scan shift 20 MHz | constrained in the func, shift and capture SDCs; functional mode holds scan_enable low, shift mode times it live; sign-off passes sdc 30/30, constrained 26/26, exceptions 3/3 and crossings 10/10 | run signoff-12 (761f9c3), constraints of 5b2a887 | met |
+| full scan, nine chains, none on two clocks or ending on a synchroniser | 8 clk chains of 468 or 469 flops and a pclk chain of 90; shift simulation passes on the routed netlist (3,835 flops) | run signoff-12 (761f9c3), `make check-scan` | met |
+| clock gating | 2 root gates and the leaf gates from synthesis; the gated branches stay quiet outside steps and table accesses (`make check-gating`) | run signoff-12 (761f9c3), `make check-gating`; CI | met |
+| Newton iteration within 20 cycles | 20 (24 and 22 with six and seven lanes, within their scaled bounds) | bench of run signoff-12 (761f9c3); six and seven lanes at 1e5a7c0 (`make bench-lanes`) | met |
+| step within 80 cycles | 73 (three iterations; 87 and 80 with six and seven lanes) | bench of run signoff-12 (761f9c3); six and seven lanes at 1e5a7c0 (`make bench-lanes`) | met |
+| outputs bit-exact to the reference model | 400-step workload, 20 vector cases and 5 solver cases bit-exact | bench of run signoff-12 (761f9c3), 14 of 14 items | met |
+| APB accesses after staggered reset releases (interface specification, Requests that meet) | `presetn` released first, `rst_n` 1 to 6 `pclk` cycles later in quarter steps, a write in each quarter cycle around `rst_n`'s release and a table read back to back: 168 cases, none fails | bench run staggered_release of run signoff-12 (761f9c3) | met |
+| coverage 90% of lines and branches | 99.82% of lines, 99.13% of branches | run signoff-12 (761f9c3), sign-off coverage; CI | met |
+| idle power at most 15% of full load | 18.6% on the routed netlist and SPEF at ss (3.169 mW halted against 17.059 mW in the sustained workload, standard cells only, activity from the bench's halted and workload runs) | run signoff-12 (761f9c3), `make check-power` | open |
+| core-domain skew within 0.6 ns, SRAM clk0 pins included | routed, the own check reads 0.978 ns at ss and 0.412 ns at ff with the SPEF; the own clock-port check passes at ss, tt and ff (clk port registers within 0.337 ns of their mean at ss, clock-pin slew 0.136 ns at tt) | run signoff-12 (761f9c3) | open |
+| signal nets routed within twice their half-perimeter or 500 um of it (own detour check) | 123 nets over, 76 of them with a macro inside their pins' box | run signoff-12 (761f9c3), `make check-detour` | open |
 | aspect ratio 1.0 to 1.3 at 46% utilization; outline at most 3,100,000 um2 | core 1,643.12 x 1,816.96 um, aspect 1.106, die 1,663.36 x 1,838.72 um (3,058,453 um2); utilization 43.8% at placement (run route-3, flow of 4fea2d4) | run signoff-12 (sign-off goals 3 of 3) | met |
-| pin sides (streams west, results east, APB and trigger south, test north) | 266 signal pins on their planned edges | run signoff-12, floorplan check 11 of 11 | met |
-| signals on met1 to met4, grid on met4 and met5 | routing, antennas, DRC and LVS pass at sign-off | run signoff-12 | met |
-| static IR drop 3% per rail at 8 mW per macro | 0.108% (1.73 mV) on VDD, 0.101% (1.61 mV) on VSS, fed at the grid's block pins on the west and east die edges | run signoff-12 | met |
-| store of 2,048 words, no 512x32 macro | 8 x 256x32, 2,048 words | run signoff-12, `make check-store` | met |
-| planned size about 94,000 cells (sign-off allows 188,000) | 94,112 cells after synthesis with LANES = 8, 90,703 counted by sign-off | run signoff-12 | met |
+| pin sides (streams west, results east, APB and trigger south, test north) | 266 signal pins on their planned edges | run signoff-12 (761f9c3), floorplan check 11 of 11 | met |
+| signals on met1 to met4, grid on met4 and met5 | routing, antennas, DRC and LVS pass at sign-off | run signoff-12 (761f9c3) | met |
+| static IR drop 3% per rail at 8 mW per macro | 0.108% (1.73 mV) on VDD, 0.101% (1.61 mV) on VSS, fed at the grid's block pins on the west and east die edges | run signoff-12 (761f9c3) | met |
+| store of 2,048 words, no 512x32 macro | 8 x 256x32, 2,048 words | run signoff-12 (761f9c3), `make check-store` | met |
+| planned size about 94,000 cells (sign-off allows 188,000) | 94,112 cells after synthesis with LANES = 8, 90,703 counted by sign-off | run signoff-12 (761f9c3) | met |
 
 ## What is open
 
@@ -97,7 +97,7 @@ Each item has its figure in `signoff/pending` and its runs in `runs/`.
   then route as clock nets (runs cts-9 and cts-11).
 - Idle power: the stream inputs' long-wire and hold buffers toggle with the bench's random data
   while valid is low. The mend stage sizes their repeaters down where timing allows (18.6% against
-  19.6% without, runs signoff-12 and signoff-11), but the wires still switch; fences for the
+  19.6% without, runs signoff-12 of 761f9c3 and signoff-11 of dbca568), but the wires still switch; fences for the
   capture registers beside their pins read 14.2% at the first global route of run route-22, at a
   setup cost from the tree stage on, so they are not in the flow.
 - Detours: nets of repair buffers placed in the channels on both sides of a macro cross gcells of
