@@ -61,8 +61,8 @@ listed in `signoff/pending`.
 | APB 40 MHz asynchronous, scan shift 20 MHz | constrained in the func, shift and capture SDCs; functional mode holds scan_enable low, shift mode times it live; sign-off passes sdc 30/30, constrained 26/26, exceptions 3/3 and crossings 10/10 | run signoff-12 (761f9c3), constraints of 5b2a887 | met |
 | full scan, nine chains, none on two clocks or ending on a synchroniser | 8 clk chains of 468 or 469 flops and a pclk chain of 90; shift simulation passes on the routed netlist (3,835 flops) | run signoff-12 (761f9c3), `make check-scan` | met |
 | clock gating | 2 root gates and the leaf gates from synthesis; the gated branches stay quiet outside steps and table accesses (`make check-gating`) | run signoff-12 (761f9c3), `make check-gating`; CI | met |
-| Newton iteration within 20 cycles | 20 (24 and 22 with six and seven lanes, within their scaled bounds) | bench of run signoff-12 (761f9c3); six and seven lanes at 1e5a7c0 (`make bench-lanes`) | met |
-| step within 80 cycles | 73 (three iterations; 87 and 80 with six and seven lanes) | bench of run signoff-12 (761f9c3); six and seven lanes at 1e5a7c0 (`make bench-lanes`) | met |
+| Newton iteration within 20 cycles | 20 (24 and 22 with six and seven lanes, within their scaled bounds) | bench of run signoff-12 (761f9c3); six and seven lanes by `make bench-lanes` at ac17283, which the test command runs | met |
+| step within 80 cycles | 73 (three iterations; 87 and 80 with six and seven lanes) | bench of run signoff-12 (761f9c3); six and seven lanes by `make bench-lanes` at ac17283, which the test command runs | met |
 | outputs bit-exact to the reference model | 400-step workload, 20 vector cases and 5 solver cases bit-exact | bench of run signoff-12 (761f9c3), 14 of 14 items | met |
 | APB accesses after staggered reset releases (interface specification, Requests that meet) | `presetn` released first, `rst_n` 1 to 6 `pclk` cycles later in quarter steps, a write in each quarter cycle around `rst_n`'s release and a table read back to back: 168 cases, none fails | bench run staggered_release of run signoff-12 (761f9c3) | met |
 | coverage 90% of lines and branches | 99.82% of lines, 99.13% of branches | run signoff-12 (761f9c3), sign-off coverage; CI | met |
@@ -104,6 +104,10 @@ Each item has its figure in `signoff/pending` and its runs in `runs/`.
   no capacity over the macro columns (run cts-7's record); the channel and margin blockages of run
   route-22 cut them at a setup cost and are not in the flow.
 
+- Mutants at six and seven lanes: sign-off's mutants check runs the bench at eight lanes, where
+  the paced lanes of `mme_lane_array` are not built. The test command runs the bench at six and
+  seven lanes (`make bench-lanes`), but no mutation score exists for the paced lanes.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -131,7 +135,7 @@ under `build/kit/`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants checks, the clock gating check, the model's tests, the flow through placement, the early sign-off check and the floorplan check (a floorplan miss listed in `signoff/pending` as `floorplan_NAME` is printed as OPEN and does not fail the run) |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants checks, the clock gating check, the bench's ten runs at six and seven lanes (`make bench-lanes`), the model's tests, the flow through placement, the early sign-off check and the floorplan check (a floorplan miss listed in `signoff/pending` as `floorplan_NAME` is printed as OPEN and does not fail the run) |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/mme_engine/` |
 | `make gds` | the rest of the flow: scan stitching, clock tree (with copies of the buffers of slow sparse clock nets for their far groups of loads, and leaf buffers far from their loads moved to them) and repair, a first global route, a buffer at every switching port with clock, slew, setup and hold repair on its parasitics (`flow/route_repair.tcl`), a second global route with three rounds of antenna diodes, a second repair round, a third global route with its own antenna rounds, detailed routing, the hold ECO on the routed database (extraction in its own session, the changed nets routed with every other wire kept), the nets that routing left with violations routed again with new guides that keep out of the SRAMs (`flow/reroute.tcl`), the mends on their own extraction (`flow/mend.tcl`: slow clock drivers sized up, delay cells taken from late clock leaves where setup and hold keep their margins, a buffer beside each SRAM output pin near its capacitance limit, overloaded cells sized up, repeaters on the data inputs sized down where timing allows; nets left with router violations routed again as in the rerouting stage), up to three rounds of antenna diodes on the routed wires until none is over the ratio and a diode beside each gate that they leave over it (`flow/antenna.tcl`), fill, netlist, SPEF and GDS |
 | `make signoff PLACE_SOURCE=store_buffers` (or `stream_registers`) | the flow with a buffer at the strip end of each SRAM channel for the write data (and, with `stream_registers`, the stream-input registers beside their pins) ahead of placement; measured in runs route-19 and route-21, not in the default flow |
